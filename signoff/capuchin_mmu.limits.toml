@@ -139,3 +139,13 @@ max    = 9
 [[goal]]
 figure = "bench_lpid_sweep_cycles"
 max    = 600
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Outline frozen with the RTL: 302.616 x 203.310 um, 1.5:1, 52% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 61525
