@@ -27,7 +27,7 @@ LAYOUT_ENV  = THREADS=$(THREADS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK)
 # From the clock tree on, repairs see both corners and the scan shift paths
 TREE_ENV    = SDC_FILE=$(REPAIR_SDC) CORNERS="slow fast"
 
-.PHONY: synth floorplan place cts route eco gds layout check-floorplan early equivalence sim model signoff ci clean
+.PHONY: synth floorplan place cts route eco gds layout check-floorplan check-floorplan-defect early equivalence sim model signoff ci clean
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -244,6 +244,20 @@ check-floorplan: $(BUILD)/place/placed.odb
 	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(PLACED_DEF) \
 	    $(VIEWER) scripts/check_floorplan.tcl
 
+# A small layout that breaks the outline, pin, macro, grid and scan
+# rules must fail each of them
+FLOORPLAN_DEFECTS := outline.frozen pins.sides_and_layers pins.order macros.orientation grid.macro_pins scan.chains
+BAD_LAYOUT        := tests/cases/check_floorplan/bad_layout.def
+
+check-floorplan-defect:
+	mkdir -p $(BUILD)/check_floorplan
+	! FLOORPLAN_DEF=$(BAD_LAYOUT) PLACED_DEF=$(BAD_LAYOUT) \
+	    $(VIEWER) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan/bad_layout.log 2>&1
+	for rule in $(FLOORPLAN_DEFECTS); do \
+	    grep "^FAIL   $$rule " $(BUILD)/check_floorplan/bad_layout.log || { echo "check-floorplan: $$rule passed a bad layout"; exit 1; }; \
+	done
+	@echo "check-floorplan: every rule broken by the bad layout failed"
+
 check-placed: $(BUILD)/place/placed.odb
 	PLACED_DEF=$(PLACED_DEF) $(VIEWER) scripts/check_placed.tcl
 
@@ -362,7 +376,7 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place
 	$(MAKE) check-placed check-placed-defect
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-floorplan-defect
 	$(MAKE) equivalence
 	$(MAKE) early
 	@echo "ci: 7 passed, 0 failed"

@@ -649,23 +649,30 @@ see the new values is given in the Capuchin-MMU interface, sections 6 and
 8.1 Outline
 -----------
 
-The core area is the standard-cell and macro area divided by the starting
-utilization of 0.52, with width to height 1.5. The die and the core
-coincide, and the block has no power ring. The cell area below is an
-estimate that the first synthesis replaces, so the outline and the positions
-derived from it are estimates until then.
+The core was sized once, from the first synthesis of the 28-entry ERAT:
+the standard-cell and macro area divided by the starting utilization of
+0.52, with width to height 1.5, rounded to whole rows and sites. The
+outline was frozen with the RTL and is no longer derived from the netlist.
+The floorplan script takes the die and the core margin from the flow
+settings, and the floorplan check fails when the placed design's die or
+rows differ from them. The die adds a margin of 2.16 µm (eight rows) around
+the core on every side, which holds the pins' first wires and the ends of
+the grid's straps. The block has no power ring. The derivation is given
+below.
 
-===========================  ================================
+===========================  ==================================
 Item                         Value
-===========================  ================================
-Standard cells (estimate)    7,800 µm²
+===========================  ==================================
+Standard cells at synthesis  7,984.6 µm² (50,312 cells)
 16 x ``fakeram_256x128``     16 x 16.72 x 84.0 = 22,471.7 µm²
 4 x ``fakeregfile_32x46``    4 x 6.08 x 16.8 = 408.6 µm²
-Cells and macros             30,680 µm²
-Core area at 52%             30,680 / 0.52 = 59,000 µm²
-Height                       sqrt(59,000 / 1.5) = 198.3 µm
-Width                        1.5 x 198.3 = 297.5 µm
-===========================  ================================
+Cells and macros             30,864.9 µm²
+Core area at 52%             30,864.9 / 0.52 = 59,355 µm²
+Core height                  737 rows of 0.27 µm = 198.990 µm
+Core width                   5,524 sites of 0.054 µm = 298.296 µm
+Die                          302.616 x 203.310 µm = 61,524.9 µm²
+Core origin                  (2.16, 2.16) µm
+===========================  ==================================
 
 8.2 Banks, street and channels
 ------------------------------
@@ -738,16 +745,38 @@ the crossbar in the middle of the column, is about 122 µm.
 --------
 
 The macros flush with the core edges block M1 to M4 there, so west and east
-pins are on M6 and south pins on M5. The pin counts are listed below.
+pins are on M6 and south pins on M5. The floorplan script places every pin
+by name from an ordered list of port groups in the flow settings, so the
+pin order is the same in every run and follows the data flow. Within a
+group each bus runs in index order, bit 0 first. Groups run from south to
+north on the west and east edges and from west to east on the south edge.
 
-======  ======  ====================================  =====  ====================================
-Edge    Layer   Interfaces                            Pins   Free tracks on the edge
-======  ======  ====================================  =====  ====================================
-west    M6      ``ls0_``, ``ls1_``, ``mnt_``          408    about 2,540 (16% used)
-east    M6      ``wk_``                               213    about 2,540 (8% used)
-south   M5      ``axi_``, ``scan_``, clocks, resets   143    about 1,550 under the central column
-total                                                 764
-======  ======  ====================================  =====  ====================================
+A pin takes every fourth track of its layer (0.256 µm on M6, 0.192 µm on
+M5), so three free tracks lie between two pins. The chip's router can then
+reach each pin straight along its track, or land a via on it, with a free
+track on each side for its neighbours' wires and via enclosures. Groups
+stand 16 tracks apart. A track whose line would run into a supply strap at
+the core's edge is skipped, together with one track of clearance. The edges
+are listed below, with the groups in order.
+
+======  ======  ========================================================  =====
+Edge    Layer   Groups in order                                           Pins
+======  ======  ========================================================  =====
+west    M6      ``ls0`` request, ``ls0`` response, ``ls1`` request,       408
+                ``ls1`` response, ``mnt`` request, ``mnt`` acknowledge
+east    M6      ``wk`` request, ``wk`` response                           213
+south   M5      scan, clocks and resets, AXI write address, write data,   143
+                write response, read address, read data
+total                                                                     764
+======  ======  ========================================================  =====
+
+The west and east sequences are centred on the middle of the die's height,
+where the street leads to the central column. On the south edge the group
+of ``rst_n``, ``clk``, ``aclk`` and ``aresetn`` is centred on the die's
+centre line, below the central column, with the scan ports to its west and
+the AXI ports to its east, under the AXI registers at the column's south
+end. The placed positions are listed in ``doc/pin_order.txt``, which
+``make pin-order`` writes from the routed design.
 
 8.4 Reserved M7 bands
 ---------------------
@@ -781,6 +810,14 @@ M7       vertical     0.544        10.8 at      outside the bands only, a pair 0
 M8       horizontal   1.6          10.8         whole core
 M9       vertical     1.6          10.8         whole core, the block's supply pins
 =======  ===========  ===========  ===========  ==============================================================
+
+The M5 straps stand clear of the macros' pin edges. A vertical strap over
+a pin edge leaves no room for the vias that reach the pins beneath it, so
+the floorplan script searches one pitch, in steps of an M5 track, for the
+offset whose straps stand farthest from every macro signal pin, and stops
+if that is under 0.2 µm. The floorplan check fails on any vertical strap
+from M5 to M7 within 0.2 µm of a macro signal pin. M8 and M9 carry only the
+mesh above M7, and their straps are not held clear of the pin edges.
 
 The M7 straps of a stretch are spread at an even pitch, a whole number of
 M7 tracks. With the outline of section 8.1 the pitch is 9.79 µm over the

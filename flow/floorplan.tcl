@@ -8,6 +8,14 @@ source [file join [file dirname [info script]] load.tcl]
 # Outline
 # ------------------------------------------------------------------
 
+set core_lx $core_margin
+set core_ly $core_margin
+set die_ux  $die_width
+set die_uy  $die_height
+set core_ux [expr {$die_ux - $core_margin}]
+set core_uy [expr {$die_uy - $core_margin}]
+
+# Starting utilization of the frozen core, for the log
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,30 +27,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.4f" \
+          $die_ux $die_uy [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] \
+          $cell_area $macro_area [expr {($cell_area + $macro_area) / $core_area}]]
 
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site_name]] ne "NULL"} {
         set site $found
     }
 }
-set site_width  [expr {[$site getWidth] / double($dbu)}]
-set row_height  [expr {[$site getHeight] / double($dbu)}]
-
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows   [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width  [expr {$core_sites * $site_width}]
-
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux  [expr {$core_ux + $core_margin}]
-set die_uy  [expr {$core_uy + $core_margin}]
-
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_ux $die_uy] \
@@ -186,13 +182,6 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo
 
 # ------------------------------------------------------------------
-# Pins
-# ------------------------------------------------------------------
-
-constrain_pins
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
-
-# ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
 
@@ -216,8 +205,60 @@ proc cut_pitch_option {lower upper} {
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# Signal pins of every macro, as boxes in um
+set macro_pin_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set box [$iterm getBBox]
+            lappend macro_pin_boxes [lmap value [list [$box xMin] [$box xMax]] {expr {$value / double($dbu)}}]
+        }
+    }
+}
+
+# A vertical strap over a macro's pin edge leaves the pins beneath it
+# without room for a via. A layer whose offset reads "clear" takes the
+# one whose straps stand farthest from every pin, searched over one
+# pitch in steps of the layer's tracks.
+proc clear_strap_offset {layer width spacing pitch} {
+    global block dbu core_lx macro_pin_boxes
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+    set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+    set best_offset 0
+    set best_clearance -1e9
+    for {set offset [expr {$width / 2}]} {$offset < $pitch + $width / 2} {set offset [expr {$offset + $step}]} {
+        set clearance 1e9
+        foreach pin $macro_pin_boxes {
+            lassign $pin x0 x1
+            set index [expr {floor(($x0 - $core_lx - $offset) / $pitch)}]
+            foreach shift {0 1} {
+                set strap_lx [expr {$core_lx + $offset + ($index + $shift) * $pitch - $width / 2}]
+                set strap_ux [expr {$strap_lx + 2 * $width + $spacing}]
+                set gap [expr {max($x0 - $strap_ux, $strap_lx - $x1)}]
+                set clearance [expr {min($clearance, $gap)}]
+            }
+        }
+        if {$clearance > $best_clearance + 1e-6} {
+            set best_clearance $clearance
+            set best_offset $offset
+        }
+    }
+    puts [format "Power grid: %s straps at offset %.3f um, %.3f um from the nearest macro pin" \
+              $layer $best_offset $best_clearance]
+    if {$best_clearance < $::macro_pin_clearance} {
+        error "floorplan: no $layer strap offset keeps $::macro_pin_clearance um from the macro pins"
+    }
+    return $best_offset
+}
+
 foreach strap $power_straps {
     lassign $strap layer width spacing pitch offset
+    if {$offset eq "clear"} {
+        set offset [clear_strap_offset $layer $width $spacing $pitch]
+    }
     if {$layer ne $reserved_layer} {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
         continue
@@ -260,6 +301,152 @@ foreach layers {{M4 M5} {M5 M6} {M6 M7} {M7 M8}} {
 }
 
 pdngen
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Ports by group name, a bus's bits in index order
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+        dict lappend ports $base [list $index $name]
+    } else {
+        dict lappend ports $name [list 0 $name]
+    }
+}
+set unplaced [dict keys $ports]
+
+proc group_ports {group} {
+    global ports unplaced
+    set names {}
+    foreach base $group {
+        if {![dict exists $ports $base] || [lsearch -exact $unplaced $base] < 0} {
+            error "floorplan: pin group names $base, which is no port or is placed twice"
+        }
+        set unplaced [lsearch -all -inline -not -exact $unplaced $base]
+        foreach entry [lsort -integer -index 0 [dict get $ports $base]] {
+            lappend names [lindex $entry 1]
+        }
+    }
+    return $names
+}
+
+# Tracks of a pin layer along one edge, without those that run into a
+# supply strap at the core's edge
+proc free_tracks {layer side} {
+    global block dbu core_lx core_ly core_ux pin_strap_clearance
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    set tracks [lmap track [expr {$side eq "south" ? [$grid getGridX] : [$grid getGridY]}] {
+        expr {$track / double($dbu)}
+    }]
+    set reach [expr {[$tech_layer getWidth] / 2.0 / $dbu + $pin_strap_clearance}]
+    set blocked {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                lassign [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+                    expr {$value / double($dbu)}
+                }] x0 y0 x1 y1
+                if {($side eq "west" && $x0 <= $core_lx) || ($side eq "east" && $x1 >= $core_ux)} {
+                    lappend blocked [list [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
+                } elseif {$side eq "south" && $y0 <= $core_ly} {
+                    lappend blocked [list [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
+                }
+            }
+        }
+    }
+    set free {}
+    foreach track $tracks {
+        set open 1
+        foreach span $blocked {
+            if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+                set open 0
+                break
+            }
+        }
+        lappend free [list $track $open]
+    }
+    return $free
+}
+
+# Track index of every pin of a sequence of groups, from a first track
+proc lay_out_pins {tracks groups first} {
+    global pin_pitch_tracks pin_group_gap
+    set places {}
+    set next $first
+    foreach group $groups {
+        set group_places {}
+        foreach name $group {
+            while {$next < [llength $tracks] && ![lindex $tracks $next 1]} {
+                incr next
+            }
+            if {$next < 0 || $next >= [llength $tracks]} {
+                error "floorplan: the pins do not fit on their edge"
+            }
+            lappend group_places $next
+            incr next $pin_pitch_tracks
+        }
+        lappend places $group_places
+        incr next [expr {$pin_group_gap - $pin_pitch_tracks}]
+    }
+    return $places
+}
+
+# Places one edge's groups so that the middle of the anchor groups lies
+# on the target coordinate
+proc place_edge_pins {side layer port_groups anchor_groups target} {
+    global die_ux die_uy
+    set tracks [free_tracks $layer $side]
+    set pitch [expr {[lindex $tracks 1 0] - [lindex $tracks 0 0]}]
+    set groups [lmap group $port_groups {group_ports $group}]
+    set first 0
+    for {set round 0} {$round < 8} {incr round} {
+        set places [lay_out_pins $tracks $groups $first]
+        set anchored [concat {*}[lmap index $anchor_groups {lindex $places $index}]]
+        set middle [expr {([lindex $tracks [lindex $anchored 0] 0] + [lindex $tracks [lindex $anchored end] 0]) / 2}]
+        set move [expr {int(round(($target - $middle) / $pitch))}]
+        if {$move == 0} {
+            break
+        }
+        incr first $move
+    }
+    foreach group $groups group_places $places {
+        foreach name $group index $group_places {
+            set position [lindex $tracks $index 0]
+            set location [dict get [list west [list 0 $position] east [list $die_ux $position] \
+                                         south [list $position 0]] $side]
+            place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+            set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+            set centre [expr {$side eq "south" ? ([$box xMin] + [$box xMax]) : ([$box yMin] + [$box yMax])}]
+            if {abs($centre / 2.0 / $::dbu - $position) > 0.001} {
+                error "floorplan: pin $name left its track at $position um"
+            }
+        }
+    }
+    set count [llength [concat {*}$groups]]
+    puts [format "Pins: %d on the %s edge on %s, %.3f to %.3f um, every %d tracks" $count $side $layer \
+              [lindex $tracks [lindex $places 0 0] 0] [lindex $tracks [lindex $places end end] 0] $::pin_pitch_tracks]
+}
+
+set die_middle_y [expr {$die_uy / 2}]
+place_edge_pins west $side_pin_layer $west_pin_groups [lsearch -all $west_pin_groups *] $die_middle_y
+place_edge_pins east $side_pin_layer $east_pin_groups [lsearch -all $east_pin_groups *] $die_middle_y
+place_edge_pins south $south_pin_layer $south_pin_groups $south_anchor_group [expr {$die_ux / 2}]
+if {[llength $unplaced] > 0} {
+    error "floorplan: ports in no pin group: $unplaced"
+}
 
 # ------------------------------------------------------------------
 # Checkpoint

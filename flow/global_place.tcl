@@ -64,10 +64,6 @@ foreach screen $screens {
     odb::dbBlockage_destroy $screen
 }
 
-# Pins follow the cells on their own edges and layers
-constrain_pins
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
-
 estimate_parasitics -placement
 puts [format "Placement estimate: worst slack %.1f ps, total negative slack %.1f ps" \
           [worst_slack -max] [total_negative_slack -max]]

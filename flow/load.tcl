@@ -63,25 +63,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Pin sides and layers, set before each pin placement
-proc constrain_pins {} {
-    global west_pins east_pins south_pins centre_pins centre_pin_span block dbu
-
-    set centre [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
-    set span [list [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]]
-
-    foreach {patterns region} [list $west_pins left:* $east_pins right:* \
-                                   $south_pins bottom:* $centre_pins bottom:[join $span -]] {
-        set names {}
-        foreach pattern $patterns {
-            foreach port [get_ports $pattern] {
-                lappend names [get_name $port]
-            }
-        }
-        set_io_pin_constraint -pin_names $names -region $region
-    }
-}
-
 # Port budgets count from the registers' mean clock arrival once the
 # tree stands, so the constraints are read again behind it
 proc follow_clock_tree {} {

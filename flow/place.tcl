@@ -5,11 +5,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # ------------------------------------------------------------------
-# Pins and port buffers
+# Port buffers
 # ------------------------------------------------------------------
-
-constrain_pins
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
 
 buffer_ports -inputs -outputs
 detailed_placement

@@ -50,9 +50,14 @@ set slvt_share_limit    0.32
 # Outline
 # ------------------------------------------------------------------
 
+# Frozen with the RTL. The core was sized once, at 52% starting
+# utilization and 1.5:1, and the die adds a margin of eight rows on
+# every side for the pins' wires and the grid's ends.
+set die_width           302.616
+set die_height          203.310
+set core_margin         2.16
 set core_utilization    0.52
 set core_aspect         1.5
-set core_margin         2.16
 set site_name           asap7sc7p5t
 
 # ------------------------------------------------------------------
@@ -85,12 +90,50 @@ set reserved_share      [expr {1.0 / 12}]
 # Pins
 # ------------------------------------------------------------------
 
+# Each edge lists its port groups in order, from south to north on the
+# west and east edges and from west to east on the south edge. A group
+# holds whole ports, and a bus's bits follow in index order. The west
+# and east sequences are centred on the street, and the south sequence
+# puts the middle of its anchor group on the die's centre line.
+set west_pin_groups {
+    {ls0_req_valid ls0_req_ready ls0_req_ea ls0_req_priv ls0_req_store}
+    {ls0_rsp_valid ls0_rsp_ra ls0_rsp_attr ls0_rsp_fault ls0_rsp_fault_code}
+    {ls1_req_valid ls1_req_ready ls1_req_ea ls1_req_priv ls1_req_store}
+    {ls1_rsp_valid ls1_rsp_ra ls1_rsp_attr ls1_rsp_fault ls1_rsp_fault_code}
+    {mnt_req_valid mnt_req_ready mnt_req_op mnt_req_src mnt_req_data}
+    {mnt_ack_valid mnt_ack_src}
+}
+set east_pin_groups {
+    {wk_req_valid wk_req_ready wk_req_data}
+    {wk_rsp_valid wk_rsp_ready wk_rsp_id wk_rsp_fault wk_rsp_entry}
+}
+set south_pin_groups {
+    {scan_en scan_in scan_out}
+    {rst_n clk aclk aresetn}
+    {axi_awvalid axi_awready axi_awaddr}
+    {axi_wvalid axi_wready axi_wdata axi_wstrb}
+    {axi_bvalid axi_bready axi_bresp}
+    {axi_arvalid axi_arready axi_araddr}
+    {axi_rvalid axi_rready axi_rdata axi_rresp}
+}
+set south_anchor_group  1
+
+set side_pin_layer      M6
+set south_pin_layer     M5
+
+# A pin takes every fourth track of its layer, so that the chip's router
+# can land a via on any pin with a free track on each side of it. Groups
+# stand sixteen tracks apart, and no pin takes a track that would run
+# into a supply strap at the core's edge.
+set pin_pitch_tracks    4
+set pin_group_gap       16
+set pin_strap_clearance 0.064
+
+# Patterns of each edge for the checks
 set west_pins           {ls0_* ls1_* mnt_*}
 set east_pins           {wk_*}
 set south_pins          {axi_* scan_*}
 set centre_pins         {clk rst_n aclk aresetn}
-set side_pin_layer      M6
-set south_pin_layer     M5
 set centre_pin_span     40.0
 
 # ------------------------------------------------------------------
@@ -108,10 +151,11 @@ set supply_pin_layer    M9
 
 # On M7 the pitch is the largest allowed and the offset is the gap to
 # each end of a stretch between bands, so that a pair stands beside
-# every band edge
+# every band edge. M5's offset is found by the floorplan, clear of the
+# macros' pin edges.
 #                         layer  width  spacing  pitch  offset
 set power_straps {
-                         {M5     0.12   0.072    5.4    0.300}
+                         {M5     0.12   0.072    5.4    clear}
                          {M6     0.288  0.096    5.4    0.513}
                          {M7     0.544  0.096    10.8   0.500}
                          {M8     1.6    1.0      10.8   4.000}
@@ -126,6 +170,10 @@ set lru_straps {
                          {M5     0.312  0.072    1.2    0.448}
                          {M7     0.544  0.096    2.4    1.520}
 }
+
+# Vertical straps between the macros' pin layer and the reserved layer
+# stand at least this far from every macro signal pin
+set macro_pin_clearance 0.2
 
 # Vias from M6 up need wider cut pitches than the grid generator
 # picks, or the kit's via spacing rules fail

@@ -123,6 +123,24 @@ set aspect [expr {$core_width / $core_height}]
 check outline.aspect [near $aspect $core_aspect 0.01] \
     [format "%.3f (%.2f x %.2f um), target %.2f" $aspect $core_width $core_height $core_aspect]
 
+# The outline was frozen with the RTL
+set frozen [list 0.0 0.0 $die_width $die_height]
+set want_core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set outline_faults {}
+foreach have [concat $die $core_lx $core_ly $core_ux $core_uy] want [concat $frozen $want_core] {
+    if {![near $have $want 0.0005]} {
+        lappend outline_faults [format "%.3f for %.3f" $have $want]
+    }
+}
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([\d.]+)} $limits_text -> die_area_limit]} {
+    error "the limits file has no die_area_um2 goal"
+}
+set die_area [expr {($die_ux - $die_lx) * ($die_uy - $die_ly)}]
+check outline.frozen [expr {[llength $outline_faults] == 0 && $die_area <= $die_area_limit}] \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um from %.3f, die area %.1f um2, goal %s; %d edges off %s" \
+         [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $core_width $core_height $core_lx \
+         $die_area $die_area_limit [llength $outline_faults] [lrange $outline_faults 0 2]]
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -174,6 +192,72 @@ foreach bterm [$block getBTerms] {
 }
 check pins.sides_and_layers [expr {$signal_pins > 0 && [llength $wrong] == 0}] \
     "$signal_pins signal pins; [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# Each edge holds its groups in the planned order, a bus's bits in
+# index order, and no two pins closer than the planned pitch
+set edge_pins {west {} east {} south {} north {}}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [box_microns [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]]
+    lassign $box x0 y0 x1 y1
+    set side [expr {[near $x0 $die_lx] ? "west" : [near $x1 $die_ux] ? "east" : [near $y0 $die_ly] ? "south" : "north"}]
+    set position [expr {$side eq "south" ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    dict lappend edge_pins $side [list $position [$bterm getName]]
+}
+
+set bus_bits {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> base index]} {
+        dict lappend bus_bits $base [list $index [$bterm getName]]
+    }
+}
+
+proc planned_order {groups} {
+    set names {}
+    foreach base [concat {*}$groups] {
+        if {[dict exists $::bus_bits $base]} {
+            foreach bit [lsort -integer -index 0 [dict get $::bus_bits $base]] {
+                lappend names [lindex $bit 1]
+            }
+        } else {
+            lappend names $base
+        }
+    }
+    return $names
+}
+
+set wrong {}
+set closest 1e9
+foreach {side groups layer} [list west $west_pin_groups $side_pin_layer east $east_pin_groups $side_pin_layer \
+                                 south $south_pin_groups $south_pin_layer] {
+    set placed [lsort -real -index 0 [dict get $edge_pins $side]]
+    set names [lmap entry $placed {lindex $entry 1}]
+    set planned [planned_order $groups]
+    if {$names ne $planned} {
+        for {set index 0} {$index < [llength $planned]} {incr index} {
+            if {[lindex $names $index] ne [lindex $planned $index]} {
+                break
+            }
+        }
+        lappend wrong "$side pin [expr {$index + 1}] is '[lindex $names $index]', planned '[lindex $planned $index]'"
+    }
+    set pitch [expr {$pin_pitch_tracks * [[$tech findLayer $layer] getPitch] / double($dbu)}]
+    foreach first [lrange $placed 0 end-1] second [lrange $placed 1 end] {
+        set gap [expr {[lindex $second 0] - [lindex $first 0]}]
+        set closest [expr {min($closest, $gap / $pitch)}]
+        if {$gap < $pitch - 0.0005} {
+            lappend wrong [format "%s and %s %.3f um apart" [lindex $first 1] [lindex $second 1] $gap]
+        }
+    }
+}
+if {[llength [dict get $edge_pins north]] > 0} {
+    lappend wrong "[llength [dict get $edge_pins north]] pins on the north edge"
+}
+check pins.order [expr {$signal_pins > 0 && [llength $wrong] == 0}] \
+    [format "planned group and bit order on three edges, closest pins %.2f planned pitches apart; %d faults %s" \
+         $closest [llength $wrong] [lrange $wrong 0 2]]
 
 # ------------------------------------------------------------------
 # Macros and keep-outs
@@ -332,6 +416,57 @@ foreach net [$block getNets] {
         }
     }
 }
+# Vertical straps on the layers between the macro pins and the
+# reserved layer keep clear of every macro's signal pins
+set pin_layers {}
+set strap_layers {}
+set reserved_level [[$tech findLayer $reserved_layer] getRoutingLevel]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend pin_boxes [list [$inst getName] [box_microns [$iterm getBBox]]]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    dict set pin_layers [[$geometry getTechLayer] getRoutingLevel] 1
+                }
+            }
+        }
+    }
+}
+set lowest_strap [expr {[llength $pin_layers] ? [tcl::mathfunc::max {*}[dict keys $pin_layers]] + 1 : 1}]
+set covered {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                continue
+            }
+            set level [[$wire getTechLayer] getRoutingLevel]
+            if {$level < $lowest_strap || $level > $reserved_level || [$wire getDY] <= [$wire getDX]} {
+                continue
+            }
+            set strap [box_microns $wire]
+            lassign $strap x0 y0 x1 y1
+            set grown [list [expr {$x0 - $macro_pin_clearance}] $y0 [expr {$x1 + $macro_pin_clearance}] $y1]
+            foreach entry $pin_boxes {
+                if {[overlap $grown [lindex $entry 1]]} {
+                    dict set covered [format "%s %.3f over %s" [[$wire getTechLayer] getName] $x0 [lindex $entry 0]] 1
+                }
+            }
+        }
+    }
+}
+check grid.macro_pins [expr {[llength $pin_boxes] > 0 && [dict size $covered] == 0}] \
+    [format "%d macro signal pins, %d vertical straps within %.3f um of them %s" \
+         [llength $pin_boxes] [dict size $covered] $macro_pin_clearance [lrange [dict keys $covered] 0 2]]
+
 check bands.supply_straps [expr {$crossing == 0}] "$crossing supply wires and vias on $reserved_layer inside a band"
 
 set inside {}

@@ -24,6 +24,10 @@ PINS 3 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + PLACED ( 32000 42 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( 10012 2160 ) ( 10012 43000 ) ;
+END SPECIALNETS
 NETS 3 ;
     - clk ( PIN clk ) ( u_port0.s0_valid CLK ) + USE SIGNAL ;
     - ls0_req_valid ( PIN ls0_req_valid ) ( u_port0.s0_valid D ) + USE SIGNAL ;
