@@ -4,9 +4,10 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-# Mean of the early and late clock arrival at register clock pins
-proc mean_latency {pins corner} {
-    set sum 0.0
+# Mean, least and greatest clock arrival at clock pins, each pin taken
+# at the mean of its early and late arrival
+proc clock_arrivals {pins corner} {
+    set arrivals {}
     foreach pin $pins {
         with_output_to_variable text {
             report_arrival -scene $corner [get_full_name $pin]
@@ -14,9 +15,14 @@ proc mean_latency {pins corner} {
         if {![regexp {\^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
             error "cts: no rising clock arrival at [get_full_name $pin]"
         }
-        set sum [expr {$sum + ($early + $late) / 2}]
+        lappend arrivals [expr {($early + $late) / 2}]
     }
-    return [expr {$sum / [llength $pins]}]
+    set arrivals [lsort -real $arrivals]
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc mean_latency {pins corner} {
+    return [lindex [clock_arrivals $pins $corner] 0]
 }
 
 proc clock_pins {cells} {
@@ -46,18 +52,31 @@ set core_clock [get_clocks $core_clock_port]
 set axi_clock  [get_clocks $axi_clock_port]
 
 # ------------------------------------------------------------------
-# Macro clocks
+# Tree budget and macro clocks
 # ------------------------------------------------------------------
 
-set register_latency [mean_latency [clock_pins [all_registers -clock $core_clock -cells]] slow]
-set macro_offset 0.0
+# Insertion and spread of the core clock at registers and macros
+set macro_clock_pins {}
 foreach master $macro_masters {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "is_clock"] {
-        set offset [expr {[mean_latency [list $pin] slow] - $register_latency}]
-        if {abs($offset) > abs($macro_offset)} {
-            set macro_offset $offset
-            set macro_pin [get_full_name $pin]
-        }
+    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "is_clock"]
+}
+lassign [clock_arrivals [clock_pins [all_registers -clock $core_clock -cells]] slow] register_latency earliest latest
+lassign [clock_arrivals $macro_clock_pins slow] macro_latency macro_earliest macro_latest
+set insertion $register_latency
+set earliest [expr {min($earliest, $macro_earliest)}]
+set latest   [expr {max($latest, $macro_latest)}]
+puts [format "Clock tree: insertion %.1f ps, arrivals %.1f to %.1f ps (spread %.1f ps), slow corner; budget %.0f and %.0f ps" \
+          $insertion $earliest $latest [expr {$latest - $earliest}] $clock_insertion_budget $clock_spread_budget]
+if {$insertion > $clock_insertion_budget || $latest - $earliest > $clock_spread_budget} {
+    error "cts: the core clock tree is over its budget"
+}
+
+set macro_offset 0.0
+foreach pin $macro_clock_pins {
+    set offset [expr {[mean_latency [list $pin] slow] - $register_latency}]
+    if {abs($offset) > abs($macro_offset)} {
+        set macro_offset $offset
+        set macro_pin [get_full_name $pin]
     }
 }
 puts [format "Macro clocks: registers at %.1f ps, farthest macro pin %s %+.1f ps from them, slow corner" \

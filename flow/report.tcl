@@ -53,20 +53,47 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
 set figures [open $report.figures w]
-puts $figures [format "%-16s %s" mode $mode]
-puts $figures [format "%-16s %.1f" wns_ps [worst_slack -max]]
-puts $figures [format "%-16s %.1f" tns_ps [total_negative_slack -max]]
-puts $figures [format "%-16s %.1f" hold_wns_ps [worst_slack -min]]
+puts $figures [format "%-22s %s" mode $mode]
+puts $figures [format "%-22s %.1f" wns_ps [worst_slack -max]]
+puts $figures [format "%-22s %.1f" tns_ps [total_negative_slack -max]]
+puts $figures [format "%-22s %.1f" hold_wns_ps [worst_slack -min]]
 if {[info exists ::env(CORNERS)]} {
     foreach corner $::env(CORNERS) {
-        puts $figures [format "%-16s %.1f" wns_${corner}_ps [worst_slack -max -corner $corner]]
-        puts $figures [format "%-16s %.1f" hold_${corner}_ps [worst_slack -min -corner $corner]]
+        puts $figures [format "%-22s %.1f" wns_${corner}_ps [worst_slack -max -corner $corner]]
+        puts $figures [format "%-22s %.1f" hold_${corner}_ps [worst_slack -min -corner $corner]]
     }
 }
-puts $figures [format "%-16s %d" cells $cells]
-puts $figures [format "%-16s %.3f" slvt_share [expr {double($slvt) / $cells}]]
-puts $figures [format "%-16s %.1f" cell_area_um2 $cell_area]
-puts $figures [format "%-16s %.3f" utilization [expr {$used_area / $core_area}]]
+# Worst port paths of each interface
+foreach interface {ls0 ls1 mnt wk axi scan} {
+    foreach direction {input output} {
+        set ports [get_ports -quiet -filter "direction == $direction" ${interface}_*]
+        if {[llength $ports] == 0} {
+            continue
+        }
+        foreach {check delay} {setup max hold min} {
+            set side [expr {$direction eq "input" ? "-from" : "-to"}]
+            set path [lindex [find_timing_paths $side $ports -path_delay $delay] 0]
+            if {$path eq ""} {
+                error "report: no $check path $side the $interface ${direction}s"
+            }
+            puts $figures [format "%-22s %.1f" ${interface}_${direction}_${check}_ps [get_property $path slack]]
+        }
+    }
+}
+
+if {[info exists ::env(ROUTED)]} {
+    set length 0
+    foreach net [$block getNets] {
+        if {[set wire [$net getWire]] ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    puts $figures [format "%-22s %.0f" wire_length_um [expr {$length / double($dbu)}]]
+}
+puts $figures [format "%-22s %d" cells $cells]
+puts $figures [format "%-22s %.3f" slvt_share [expr {double($slvt) / $cells}]]
+puts $figures [format "%-22s %.1f" cell_area_um2 $cell_area]
+puts $figures [format "%-22s %.3f" utilization [expr {$used_area / $core_area}]]
 close $figures
 
 puts [read [open $report.figures]]

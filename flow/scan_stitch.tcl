@@ -79,17 +79,46 @@ foreach source [dict keys $domains] {
 
 # Bands of the die are walked west to east and back, so each chain
 # takes one compact stretch of them
-proc placement_order {flops} {
+proc serpentine_key {x y} {
     global chain_band_height
-    set keyed {}
+    set band [expr {int($y / $chain_band_height)}]
+    return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+# The flip-flops behind one clock gate follow each other in the chain,
+# so that a shift path between them sees the skew inside one gated
+# branch and not that between branches, which would take hold buffers.
+# Groups are ordered by their centres, and each group's flip-flops by
+# their own places.
+proc placement_order {flops} {
+    global clock_gate_cells
+    set groups {}
     foreach flop $flops {
-        lassign $flop x y
-        set band [expr {int($y / $chain_band_height)}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $flop]
+        set inst [lindex $flop 2]
+        set gate [$inst getName]
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [lsearch -exact $clock_gate_cells [[[$iterm getInst] getMaster] getName]] >= 0} {
+                set gate [[$iterm getInst] getName]
+            }
+        }
+        dict lappend groups $gate $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set x 0.0
+        set y 0.0
+        set inner {}
+        foreach flop $members {
+            lassign $flop flop_x flop_y
+            set x [expr {$x + $flop_x / [llength $members]}]
+            set y [expr {$y + $flop_y / [llength $members]}]
+            lappend inner [list {*}[serpentine_key $flop_x $flop_y] $flop]
+        }
+        set inner [lsort -integer -index 0 [lsort -real -index 1 $inner]]
+        lappend keyed [list {*}[serpentine_key $x $y] [lmap entry $inner {lindex $entry 2}]]
     }
     set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-    return [lmap entry $ordered {lindex $entry 2}]
+    return [concat {*}[lmap entry $ordered {lindex $entry 2}]]
 }
 
 set core_flops [placement_order [dict get $domains $core_clock_port]]

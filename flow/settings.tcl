@@ -220,8 +220,18 @@ set channel_end_reach   15.0
 # Clock tree
 # ==================================================================
 
+# The tree runs from the clock pin at the middle of the south edge up
+# the central column to the die's centre and branches from there. The
+# tree builder picks its own buffers and sink clusters, which measured
+# better than every variant of buffer list, cluster size and skew limit
+# tried, and the upper half of its levels get double spacing.
 set clock_wire_layer    M5
-set tree_options        {}
+set tree_options        {-apply_ndr half}
+
+# Core clock at the slow corner on estimated wires: mean insertion at
+# the registers, and spread of arrivals over registers and macros
+set clock_insertion_budget 320
+set clock_spread_budget    45
 
 # Macro clock pins stand within this many ps of the registers' mean
 set macro_clock_offset_limit 30
