@@ -58,6 +58,7 @@
       "+test=parity",
       "+test=axi",
       "+test=races",
+      "+test=walk_ids",
       "+test=replacement",
       "+test=structures",
       "+test=random +seed=1",

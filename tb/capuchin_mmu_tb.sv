@@ -22,6 +22,7 @@ module capuchin_mmu_tb;
   localparam int MNT_GAP           = 4;
   localparam int ACK_BOUND         = 16;
   localparam int MISS_HOLD_CYCLES  = 6;
+  localparam int RESPONSE_HELD     = 1;
   localparam int LIVELOCK_BOUND    = 400;
   localparam int ERAT_MIN_ENTRIES  = 16;
   localparam int ERAT_ENTRIES      = 28;
@@ -592,6 +593,45 @@ module capuchin_mmu_tb;
     return 1'b0;
   endfunction
 
+  // Walk id reuse
+  longint walk_response_edge [4];
+  bit     walk_reuse_pending [4];
+  bit     walk_presented;
+  int     walk_reuses;
+  int     walk_reuse_gap;
+  int     walk_earliest;
+
+  // A walk response accepted at edge R stays in the block's response
+  // register until R+1, where it is taken or dropped. A request presented
+  // with its id up to R+1 could be answered by that response.
+  function automatic void check_walk_reuse(longint at_edge);
+    bit [1:0] id;
+    bit       first;
+    longint   gap;
+
+    if (wk_rsp_valid === 1'b1 && wk_rsp_ready === 1'b1) begin
+      walk_response_edge[wk_rsp_id] = at_edge;
+      walk_reuse_pending[wk_rsp_id] = 1'b1;
+    end
+
+    first          = !walk_presented;
+    walk_presented = wk_req_valid === 1'b1 && wk_req_ready !== 1'b1;
+    if (at_edge < check_from || wk_req_valid !== 1'b1 || (^wk_req_data[77:76]) === 1'bx)
+      return;
+    id  = wk_req_data[77:76];
+    gap = at_edge - walk_response_edge[id];
+    if (walk_response_edge[id] >= 0 && gap <= RESPONSE_HELD)
+      fail($sformatf("walk id %0d requested while the response accepted on it at edge %0d is still held",
+                     id, walk_response_edge[id]));
+
+    if (first && walk_reuse_pending[id]) begin
+      walk_reuse_pending[id] = 1'b0;
+      walk_reuses++;
+      if (walk_reuse_gap < 0 || gap < walk_reuse_gap)
+        walk_reuse_gap = int'(gap);
+    end
+  endfunction
+
   function automatic void sample_walker(longint at_edge);
     walk_record walk;
     page_key_t  key;
@@ -672,6 +712,8 @@ module capuchin_mmu_tb;
     // Responses after requests, so that an id is busy up to its response edge
     if (walk_current != null && wk_rsp_ready === 1'b1) begin
       walk_current.delivered = at_edge;
+      if (at_edge == walk_current.issued + 1)
+        walk_earliest++;
       if (walk_current.before_reset)
         trace($sformatf("walk id %0d answered, issued before the reset", walk_current.id));
       else
@@ -1313,6 +1355,7 @@ module capuchin_mmu_tb;
       model.commit(upcoming);
       sample_lookups(upcoming);
       sample_walker(upcoming);
+      check_walk_reuse(upcoming);
       if (axi_edge)
         sample_axi(upcoming);
       if (mnt_outstanding.size() > 0 || model.pending.size() > 0 || core_reset_low || axi_reset_low ||
@@ -2979,6 +3022,174 @@ module capuchin_mmu_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: walk_ids
+  // ------------------------------------------------------------------
+
+  function automatic int port_walk_count(int port);
+    int count;
+    count = 0;
+    foreach (walks[index])
+      if (walks[index].id[0] == port)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_port_walks(bit active [2], int count, string label);
+    for (int wait_count = 0; wait_count < 400; wait_count++) begin
+      if ((!active[0] || port_walk_count(0) >= count) && (!active[1] || port_walk_count(1) >= count))
+        return;
+      wait_edges(1);
+    end
+    fail($sformatf("walk ids: %s, ports %0d%0d never had %0d walks outstanding", label, active[0], active[1], count));
+  endtask
+
+  // Fresh pages on both ports, so that every lookup walks and each miss takes
+  // again the id that its port freed last
+  task automatic walk_ids_back_to_back();
+    lookup_t request;
+    int      slot [2];
+    int      index [2];
+    int      walks_before;
+    int      earliest_before;
+
+    slot            = '{0, 4};
+    index           = '{60000, 60000};
+    walks_before    = walk_count;
+    earliest_before = walk_earliest;
+    walk_reuse_gap  = -1;
+    for (int round = 0; round < 64; round++)
+      for (int port = 0; port < 2; port++) begin
+        void'(find_page(slot[port], index[port], -1, -1, 2'(port), 8'd0, request, index[port]));
+        index[port]++;
+        request.ea[11:0] = 12'(random32());
+        ls_queue[port].push_back(request);
+      end
+    wait_idle();
+    $display("walk ids, back-to-back misses: %0d walks, %0d answered in the first cycle, shortest reuse %0d cycles",
+             walk_count - walks_before, walk_earliest - earliest_before, walk_reuse_gap);
+    if (walk_count - walks_before < 128)
+      fail($sformatf("walk ids: %0d walks for 128 missing pages", walk_count - walks_before));
+    if (walk_earliest - earliest_before != walk_count - walks_before)
+      fail($sformatf("walk ids: only %0d of %0d walks were answered in the first cycle after the request",
+                     walk_earliest - earliest_before, walk_count - walks_before));
+  endtask
+
+  // Both ids of a port are held by walks of lookups made stale, so that the
+  // restarted lookup waits for an id. The first held response to come back is
+  // dropped, and the id it frees is chosen again at the edge the response
+  // register empties.
+  task automatic walk_ids_freed_by_drop(int trial);
+    lookup_t    request [2];
+    lookup_t    behind;
+    page_key_t  key [2];
+    mnt_record  operation;
+    walk_record held [2][$];
+    walk_record freed [2];
+    bit         active [2];
+    bit         checked [2];
+    int         walks_before [2];
+    int         slot [2];
+    int         index;
+    int         order;
+    int         position;
+    int         delay;
+
+    slot      = '{0, 4};
+    active[0] = trial % 3 != 1;
+    active[1] = trial % 3 != 0;
+    order     = (trial / 3) % 2;
+    delay     = trial >= 6 ? 12 : 0;
+    index     = 70000 + 16 * trial;
+    walk_hold = 1'b1;
+    for (int port = 0; port < 2; port++)
+      if (active[port]) begin
+        void'(find_page(slot[port], index, -1, -1, 2'd0, 8'd0, request[port], index));
+        index++;
+        key[port] = key_of(slot[port], request[port], 8'd0);
+        ls_queue[port].push_back(request[port]);
+        for (int count = 0; count < 2; count++) begin
+          void'(find_page(slot[port], index, -1, -1, 2'd0, 8'd0, behind, index));
+          index++;
+          ls_queue[port].push_back(behind);
+        end
+      end
+
+    // Two invalidations, each restarting the lookup behind a held walk
+    wait_port_walks(active, 1, "first walk");
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 2; port++)
+        if (active[port])
+          operation = post_tlbie_va(key[port], 1'b1);
+      wait_maintenance(operation);
+      if (round == 0)
+        wait_port_walks(active, 2, "second walk");
+    end
+    wait_edges(24);
+
+    // Release the freed ids first, one response a cycle, the others after them
+    walk_hold = 1'b0;
+    position  = 0;
+    for (int port = 0; port < 2; port++) begin
+      held[port].delete();
+      foreach (walks[index_held])
+        if (walks[index_held].id[0] == port)
+          held[port].push_back(walks[index_held]);
+      checked[port]      = !active[port];
+      walks_before[port] = port_walks[port];
+      if (active[port]) begin
+        if (held[port].size() != 2) begin
+          fail($sformatf("walk ids trial %0d: port %0d holds %0d walks, expected 2", trial, port, held[port].size()));
+          return;
+        end
+        freed[port]      = held[port][order];
+        freed[port].held = 1'b0;
+        freed[port].due  = edge_count + position;
+        position++;
+      end
+    end
+    for (int port = 0; port < 2; port++)
+      if (active[port]) begin
+        held[port][1 - order].held = 1'b0;
+        held[port][1 - order].due  = edge_count + position + delay;
+        position++;
+      end
+
+    // The waiting lookup's walk takes the freed id
+    for (int wait_count = 0; wait_count < 100 && !(checked[0] && checked[1]); wait_count++) begin
+      wait_edges(1);
+      for (int port = 0; port < 2; port++)
+        if (!checked[port] && port_walks[port] > walks_before[port]) begin
+          checked[port] = 1'b1;
+          if (last_walk[port].id != freed[port].id)
+            fail($sformatf("walk ids trial %0d: port %0d walked on id %0d, expected the freed id %0d",
+                           trial, port, last_walk[port].id, freed[port].id));
+        end
+    end
+    if (!(checked[0] && checked[1]))
+      fail($sformatf("walk ids trial %0d: no walk after the release", trial));
+    wait_idle();
+  endtask
+
+  task automatic test_walk_ids();
+    int reuses_before;
+
+    program_slb();
+    walk_reorder     = 1'b0;
+    walk_long_rate   = 0;
+    walk_ready_rate  = 1000;
+    walk_latency_min = 1;
+    walk_latency_max = 1;
+    walk_ids_back_to_back();
+
+    reuses_before  = walk_reuses;
+    walk_reuse_gap = -1;
+    for (int trial = 0; trial < 12; trial++)
+      walk_ids_freed_by_drop(trial);
+    $display("walk ids, freed by dropped responses: %0d reuses, shortest %0d cycles",
+             walk_reuses - reuses_before, walk_reuse_gap);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: replacement
   // ------------------------------------------------------------------
 
@@ -3591,6 +3802,14 @@ module capuchin_mmu_tb;
     walk_bad_count         = 0;
     walk_request_held      = 1'b0;
     walk_request_data      = '0;
+    walk_presented         = 1'b0;
+    walk_reuses            = 0;
+    walk_reuse_gap         = -1;
+    walk_earliest          = 0;
+    for (int id = 0; id < 4; id++) begin
+      walk_response_edge[id] = -1;
+      walk_reuse_pending[id] = 1'b0;
+    end
     mnt_current            = null;
     mnt_last_ack           = -1;
     mnt_accepted_count     = 0;
@@ -3690,6 +3909,7 @@ module capuchin_mmu_tb;
       "races":       limit = 200000;
       "replacement": limit = 60000;
       "structures":  limit = 150000;
+      "walk_ids":    limit = 20000;
       default:       limit = 120000;
     endcase
     watchdog_edges = limit;
@@ -3713,6 +3933,7 @@ module capuchin_mmu_tb;
       "races":       test_races();
       "replacement": test_replacement();
       "structures":  test_structures();
+      "walk_ids":    test_walk_ids();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
