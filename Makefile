@@ -284,6 +284,7 @@ signoff:
 	$(MAKE) scan-shift reset-check CHECK_NETLIST=$(FINAL).v
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
+.PHONY: walk-ids walk-id-defect
 
 PYTHON          ?= python3
 CHECK_NETLIST   ?= $(BUILD)/place/placed.v
@@ -294,13 +295,16 @@ MACRO_MODELS    := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_32x46.sv
 SCAN_DIR        ?= $(BUILD)/scan_shift
 RESET_DIR       ?= $(BUILD)/reset_check
 RESET_RTL_LIST  ?= rtl/files.f
+WALK_DIR        ?= $(BUILD)/walk_ids
+WALK_RTL_LIST   ?= rtl/files.f
+BENCH_FILES     := tb/capuchin_mmu_tb_pkg.sv tb/capuchin_mmu_tb.sv
 
 # Runs a bench into its log and shows its summary. Only a clean exit
 # with the bench's own pass line passes.
 # $(call checked_run,COMMAND,LOG,PASS_LINE)
 define checked_run
 $(1) > $(2) 2>&1; status=$$?; \
-grep -E '$(SIMULATION_ERRORS)|^(RESET CHECK|SCAN SHIFT|Data outputs|Control outputs|chain |clk edge)|^ +[0-9]+ +a?clk |bad samples' $(2) | head -n 60; \
+grep -E '$(SIMULATION_ERRORS)|^(RESET CHECK|SCAN SHIFT|BENCH|walk ids|Data outputs|Control outputs|chain |clk edge)|^ +[0-9]+ +a?clk |bad samples' $(2) | head -n 60; \
 if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(2); then echo "FAIL: the simulator ended with status $$status, log $(2)"; exit 1; fi
 endef
 
@@ -352,6 +356,26 @@ reset-check-defect:
 	! $(MAKE) --no-print-directory reset-check-rtl RESET_RTL_LIST=$(RESET_DIR)/defect/files.f RESET_DIR=$(RESET_DIR)/defect
 	grep -q 'RESET CHECK FAIL (rtl): .* first axi_awready' $(RESET_DIR)/defect/rtl/reset_check.log
 	@echo "reset-check: the write address register without reset was found"
+
+# Walk-id reuse case of the testbench on the RTL
+walk-ids:
+	mkdir -p $(WALK_DIR)
+	printf '%s\n' -f $(WALK_RTL_LIST) $(MACRO_MODELS) $(OWN_CELLS) $(BENCH_FILES) +test=walk_ids > $(WALK_DIR)/bench.f
+	@$(call checked_run,$(call simulate,$(WALK_DIR)/bench.f,capuchin_mmu_tb),$(WALK_DIR)/walk_ids.log,BENCH PASS)
+
+# A copy of the walker interface that takes an id as free in the cycle
+# that accepts its response must fail on the bench's walk-id reuse check
+walk-id-defect:
+	mkdir -p $(WALK_DIR)/defect
+	sed "s/^      in_use\[id\] = busy\[id\] ||/      in_use[id] = (busy[id] \&\& !(response_accept \&\& wk_rsp_id == 2'(id))) ||/" \
+	    rtl/mmu_walker_if.sv > $(WALK_DIR)/defect/mmu_walker_if.sv
+	@if cmp -s rtl/mmu_walker_if.sv $(WALK_DIR)/defect/mmu_walker_if.sv; then \
+	    echo "walk-id-defect: no walk id choice found to change"; exit 1; fi
+	sed 's#^rtl/mmu_walker_if.sv$$#$(WALK_DIR)/defect/mmu_walker_if.sv#' rtl/files.f > $(WALK_DIR)/defect/files.f
+	! $(MAKE) --no-print-directory walk-ids WALK_RTL_LIST=$(WALK_DIR)/defect/files.f WALK_DIR=$(WALK_DIR)/defect
+	grep -q '^ERROR edge [0-9]*: walk id [0-3] requested while the response accepted on it at edge [0-9]* is still held' \
+	    $(WALK_DIR)/defect/walk_ids.log
+	@echo "walk-ids: the id requested again while its response was held was found"
 
 # ------------------------------------------------------------------
 # Continuous integration
