@@ -1023,8 +1023,17 @@ testbench's ``races`` run.
    register now counts as busy.
 4. With a busy bit cleared at the response handshake, a response still in
    the input register could answer a new walk on the same id. In the cycle
-   model this cannot happen, because the register empties in one cycle and a
-   restart needs at least five, so the rule is kept.
+   model this cannot happen, so the rule is kept. The register empties at
+   the edge after the handshake, and no walk request on the id is
+   registered before that edge. The testbench also checks in every run that
+   no walk request is presented on an id in the cycle after a response on
+   that id is accepted. Its ``walk_ids`` run drives the rule with every walk
+   answered in the first cycle after its request. There a miss that takes
+   the response presents its next walk 10 cycles after the handshake at the
+   earliest. A miss that waits for an id while the response is dropped
+   registers its walk at the edge at which the register empties and
+   presents it 2 cycles after the handshake, so the rule holds with no
+   cycle to spare.
 
 A stream of tlbie_va for other pages cannot starve a lookup: either the
 page-selective stale rule or the four-cycle gap alone bounds it, and the
