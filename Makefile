@@ -255,6 +255,20 @@ check-placed-defect: $(BUILD)/place/placed.odb
 	grep -q '^FAIL   placement' $(BUILD)/check_placed/overlap.log
 	@echo "check-placed: the overlapping cells were found"
 
+# Worst setup path of each pipeline stage and port group of the routed
+# block at the slow corner, for the specification's timing budgets
+.PHONY: stage-timing
+
+STAGE_NETLIST ?= $(FINAL).v
+STAGE_SPEF    ?= $(FINAL).spef
+STAGE_DIR     := $(BUILD)/stage_timing
+
+stage-timing: $(STAGE_NETLIST) $(STAGE_SPEF) $(FUNC_SDC) scripts/stage_timing.tcl $(SETTINGS)
+	mkdir -p $(STAGE_DIR)
+	NETLIST_FILE=$(STAGE_NETLIST) SPEF_FILE=$(STAGE_SPEF) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(STAGE_DIR)/stages.rpt \
+	    $(TIMER) scripts/stage_timing.tcl > $(STAGE_DIR)/stages.log 2>&1 || (tail -20 $(STAGE_DIR)/stages.log; false)
+	cat $(STAGE_DIR)/stages.rpt
+
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 

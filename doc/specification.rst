@@ -863,55 +863,81 @@ figures are estimates.
 8.7 Timing budgets
 ------------------
 
-The clock period is 1,111 ps with 33 ps of setup uncertainty. The budgets
-below, in ps, are estimates at the slow corner. They assume about 25 to 30
-ps for a gate level of LVT cells, about 0.65 ps/µm for a buffered M6 wire, a
-register clock-to-output of 80 ps and a setup of 25 ps. Macro timing is the
-typical view plus 10% (218 ps access timed as 240 ps, 50 ps setup as 55 ps).
+The clock period is 1,111 ps with 33 ps of setup uncertainty. The figures
+below are measured on the routed block of sign-off run 10 (commit 2e87b67,
+28 ERAT entries) at the slow corner, SS, 0.63 V and 100 °C, in the ``func``
+mode. They are read with the routed netlist, the hand-off SPEF, the
+functional constraints, the LVT and SLVT libraries and the macros' own
+Liberty views, and ``make stage-timing`` generates them again from the
+final database of any later run.
 
-============================  ====  =====  =============================================================
-Stage                         Sum   Slack  Items (ps)
-============================  ====  =====  =============================================================
-E0 to E1, ERAT search         548   563    register 80, key select 40, fan-out to 48 comparators 90,
-                                           54-bit compare with size masks 150, one-hot select of 57 bits
-                                           from 24 entries 130, setup 25, uncertainty 33
-E2 to E3, crossbar to macro   413   698    register 80, arbitration and select 100, about 220 µm to the
-                                           farthest address pin 145, macro setup 55, uncertainty 33
-E3 to E4, bank read           543   568    macro access 240, up to 40 µm of ``rd_out`` wire 35, 66-bit
-                                           way compare 150, parity gating and hit select 60, setup 25,
-                                           uncertainty 33
-E4 to E5, return              258   853    register 80, about 125 µm to the column 80, return select 40,
-                                           setup 25, uncertainty 33
-E5 to E6, fill check          493   618    register 80, search select 40, fan-out 90, compare 150, any
-                                           match of 24 entries 40, fill enable at the entry clock gates
-                                           60, uncertainty 33
-============================  ====  =====  =============================================================
+Each stage groups the paths between the registers of its start and end
+units, and the table gives its worst setup path. Arrival and required times
+count from the launching ``clk`` edge at the pin, so both include the clock
+insertion delay of about 307 ps, and the slack is the required time less
+the arrival. A stage that starts or ends at a macro rests on the macro's
+typical-only view, timed with a 10% derate, so its figures are estimates.
 
-Each sum includes the 33 ps uncertainty. The bank read stage, the one named
-as a risk, uses 510 ps of the 1,078 ps that remain after the uncertainty,
-which leaves 568 ps for the route and derating of the placed design. The
-parity check of a way (a 16-input XOR tree, then the gating of its hit) runs
-beside the tag compare and is shorter. The fill check reuses the ERAT
-search, and its match gates the clock enables of the entry being filled. The
-port budgets follow from the external delays of the requirements, counted
-from the mean clock arrival at the port registers. They leave the time below
-inside the block.
+=============================  ========  ============  =============  ==========  ========  =============================================
+Stage                          Edges     Arrival (ps)  Required (ps)  Slack (ps)  Basis     Worst path
+=============================  ========  ============  =============  ==========  ========  =============================================
+lookup port to ERAT match      E0 to E1  1,201.8       1,357.9        156.1       measured  ``u_port0.s0_ea`` to ``u_erat`` port 0
+miss controller to ERAT match  E0 to E1  1,255.6       1,373.3        117.7       measured  ``u_miss0.state`` to ``u_erat`` port 0
+lookup port to SLB match       E0 to E1  1,216.4       1,353.5        137.1       measured  ``u_port1.s0_ea`` to ``u_slb`` port 1
+miss controller to SLB match   E0 to E1  1,275.3       1,353.5        78.2        measured  ``u_miss1.state`` to ``u_slb`` port 1
+ERAT match to response         E1 to E2  746.4         1,227.6        481.2       measured  ``u_port0.s1_priv`` to its response gate
+SLB match to bank request      E1 to E2  1,071.0       1,353.9        282.9       measured  ``u_slb`` port 1 to ``u_xbar`` miss 1
+crossbar to way macros         E2 to E3  985.8         1,321.4        335.6       estimate  ``u_xbar`` miss 0 to bank 3, way 3
+crossbar to bank registers     E2 to E3  905.5         1,341.1        435.6       measured  ``u_xbar`` miss 1 to ``u_bank0.read_request``
+bank read from the way macros  E3 to E4  1,212.4       1,352.4        140.0       estimate  bank 2, way 1 to ``u_bank2.rsp``
+bank logic to LRU macro        E3 to E4  944.1         1,322.8        378.7       estimate  ``u_bank0.refill_reading`` to its LRU macro
+LRU macro to bank logic        E3 to E4  881.0         1,356.1        475.1       estimate  LRU macro to ``u_bank3.touch_way``
+return crossbar                E4 to E5  843.2         1,340.6        497.3       measured  ``u_bank2.rsp_source`` to ``u_miss1.state``
+response and ERAT fill         E5 to E6  1,098.5       1,209.5        111.0       measured  ``u_miss1.state`` to ERAT entry 2 gate
+walk request                   E6 to E7  994.5         1,345.6        351.1       measured  ``u_miss1.state`` to ``u_walker.wk_req_data``
+walk response                  R to R+1  1,056.1       1,234.0        177.9       measured  ``u_walker.response_entry`` to refill queue
+=============================  ========  ============  =============  ==========  ========  =============================================
 
-====================  =============  ===========  =============================================================
-Interface             External (ps)  Inside (ps)  Path inside (estimate, ps)
-====================  =============  ===========  =============================================================
-``ls0_``, ``ls1_``    445            633          input 155 and output 210 over up to 200 µm, ``req_ready`` 330
-``mnt_``              500            578          input 155, output 210
-``wk_``               610            468          input 155, output 210, ``wk_rsp_ready`` 260
-``axi_``              1,110          1,079        under 60 µm, on the 2,222 ps ``aclk`` period
-``rst_n``             555            523          to ``reset_stage`` in ``u_maint``
-``aresetn``           1,110          1,079        to the first reset register in ``u_axi``
-scan, ``shift``       4,000          5,967        on the 10 ns shift period
-====================  =============  ===========  =============================================================
+The worst path of the block is the re-look search of a miss controller into
+the SLB data register (78.2 ps). The ERAT match closes in one cycle, as
+section 3.1 requires, with 156.1 ps left on the search from a lookup port
+and 117.7 ps on the re-look from a miss controller. The bank read, which the requirements name as a risk, keeps
+140.0 ps from the macro's access to the result register, and the macro
+inputs and the return crossbar keep more than 300 ps each, so the two spare
+stages of the array path stay unused. The fill check of the ERAT, in which
+the miss controller searches with the fill key and the match gates the
+entry's clock, keeps 111.0 ps.
 
-The inside time is the period less the external delay and the uncertainty.
-Inputs are registered at once and outputs come from registers, except the
-ready outputs, which are short logic from registers.
+The sign-off command extracts its own parasitics. With its slow-corner
+extraction of run 10 in place of the hand-off SPEF (``make stage-timing
+STAGE_SPEF=FILE``), the worst path reads +94.2 ps, the sign-off figure. The
+stages and port groups then read from 1.0 ps less (walk response) to 22.1
+ps more slack (SLB match to bank request) than in the tables of this
+section.
+
+The port budgets are the external delays of the requirements, counted from
+the mean clock arrival at the port registers. The time left inside the block
+is the period less the external delay and the uncertainty. The worst path
+of each port group in the same run is listed below.
+
+======================  =============  ===========  ========================  ========================
+Interface               External (ps)  Inside (ps)  Worst input, slack (ps)   Worst output, slack (ps)
+======================  =============  ===========  ========================  ========================
+``ls0_``, ``ls1_``      445            633          ``ls1_req_valid``, 245.7  ``ls0_req_ready``, 164.2
+``mnt_``                500            578          ``mnt_req_valid``, 141.2  ``mnt_req_ready``, 172.4
+``wk_``                 610            468          ``wk_rsp_valid``, 128.3   ``wk_rsp_ready``, 161.3
+``axi_``                1,110          1,079        ``axi_arvalid``, 809.0    ``axi_arready``, 898.1
+``rst_n``, ``aresetn``  555, 1,110     523, 1,079   ``rst_n``, 322.4
+======================  =============  ===========  ========================  ========================
+
+The worst inputs of the lookup, maintenance and walker ports are their
+valid signals, which enable the clock gates of the input registers. Each
+worst output is a ready signal, which passes short logic after its
+registers. The other inputs are registered at once and the other outputs
+come from registers. The ``axi_`` paths are timed on the 2,222 ps ``aclk``
+period. In the ``shift`` mode every port has 4,000 ps of external delay on
+the 10 ns period, and sign-off run 10 measured +5.51 ns of setup slack
+there.
 
 8.8 Hold at macro inputs
 ------------------------

@@ -80,5 +80,6 @@ needed tool: it judges the block and is not part of this repository.
 | `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make scan-shift`, `make reset-check` | the scan shift and the four-state reset simulations |
+| `make stage-timing` | the worst setup path of each pipeline stage of the routed block at the slow corner, for the specification's timing budgets |
 
 `build/` holds every result and is rebuilt from the committed files.
