@@ -13,258 +13,414 @@ Capuchin-MMU is hardened as one flat ASAP7 block, ``capuchin_mmu``, and the
 16-core chip places one instance beside each core's load-store unit. The
 block holds the standard cells and the 20 SRAM macros of the translation
 array, its own power grid from M1 to M9 and its own clock trees for ``clk``
-and ``aclk``. The chip sees it through the views of section 8.
+and ``aclk``. The chip sees it through the views of section 10.
 
-The outline below is that of sign-off run 9. The die and the core share
-their origin, and the rows start 2.16 µm inside each edge of the die.
+Every figure of these notes comes from sign-off run 10, a clean rebuild of
+commit 2e87b67 that ended with SIGNOFF PASS, unless the text names another
+source. The slow corner is SS at 0.63 V and 100 °C, the typical corner TT at
+0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures that
+rest on the macros' typical-only timing views or on the estimated macro
+powers are marked as estimates.
 
-=========================  ===============================================
-Item                       Value
-=========================  ===============================================
-Die                        302.616 x 203.310 µm (61,525 µm²)
-Core                       298.296 x 198.990 µm
-Origin                     lower left corner of the die, at (0, 0)
-Orientation                R0
-Placed cells, all kinds    68,798
-Signal layers              M2 to M7 (M1 holds the cells' pins and rails)
-Supply pin layer           M9
-=========================  ===============================================
+2 Outline and orientation
+=========================
 
-In R0 the lookup and maintenance ports lie on the west edge, toward the
-load-store unit, and the walker port on the east edge, toward the nest. The
-reserved bands (section 3) are symmetric about the vertical centre line of
-the die, so a mirrored instance (MY) keeps them in place, but it swaps the
-west and east ports and moves the M9 straps. The views have been checked in
-R0 only.
+The outline of the block is listed below. The die is the block's boundary,
+and the standard-cell rows stand 2.160 µm inside each of its edges.
 
-2 Pins
+=======================  ==================================================================
+Item                     Value
+=======================  ==================================================================
+Die                      302.616 x 203.310 µm (61,525 µm²)
+Core                     298.296 x 198.990 µm, from (2.160, 2.160) to (300.456, 201.150)
+Origin                   lower left corner of the die, at (0, 0)
+Abstract                 ``CLASS BLOCK``, ``SIZE 302.616 BY 203.31``, ``FOREIGN`` at (0, 0)
+Orientation checked      R0 only
+Placed cells, all kinds  68,798
+Signal layers            M2 to M7 (M1 holds the cells' pins and rails)
+Supply pin layer         M9
+=======================  ==================================================================
+
+In R0 the lookup and maintenance ports face west, toward the load-store
+unit, and the walker port faces east, toward the nest. The abstract declares
+no ``SYMMETRY``, so it allows R0 alone as written. A mirrored instance (MY)
+would keep the reserved bands in place, because they are symmetric about the
+vertical centre line of the die, but it would swap the west and east ports
+and move the M9 straps off the positions of section 5. No view has been
+checked in another orientation.
+
+3 Pins
 ======
 
-Every signal pin is one minimum shape at the die edge, on the layer below.
-The macros stand flush with the west, east and south edges of the core and
-block M1 to M4 there, so no pin is lower than M5. The north edge has no
-pins.
+Every signal pin is one minimum shape at the die edge, on the layer given
+below. The macros stand flush with the west, east and south edges of the
+core and block M1 to M4 there, so no pin is lower than M5. The north edge
+has no pins. The span is measured between the centres of the first and last
+pin of an edge, and the smallest pitch is two routing tracks of the pin
+layer.
 
-======  ======  ==============================================  =====  =====================
-Edge    Layer   Interfaces                                      Pins   Shape (µm)
-======  ======  ==============================================  =====  =====================
-west    M6      ``ls0_``, ``ls1_``, ``mnt_``                    408    0.069 x 0.032
-east    M6      ``wk_``                                         213    0.069 x 0.032
-south   M5      ``axi_``, ``scan_``, ``clk``, ``rst_n``,        143    0.024 x 0.084
-                ``aclk``, ``aresetn``
-total                                                           764
-======  ======  ==============================================  =====  =====================
+=====  =====  ===================================  ====  =============  ====================  ===================
+Edge   Layer  Interfaces                           Pins  Shape (µm)     Span (µm)             Smallest pitch (µm)
+=====  =====  ===================================  ====  =============  ====================  ===================
+west   M6     ``ls0_``, ``ls1_``, ``mnt_``         408   0.069 x 0.032  y = 1.040 to 202.256  0.128
+east   M6     ``wk_``                              213   0.069 x 0.032  y = 1.808 to 202.256  0.128
+south  M5     ``axi_``, ``scan_``, clocks, resets  143   0.024 x 0.084  x = 0.780 to 301.836  0.096
+total                                              764
+=====  =====  ===================================  ====  =============  ====================  ===================
 
-The clock and reset pins stand in the middle 40 µm of the south edge, where
-both clock trees start (in run 9 ``clk`` at x = 137.388 µm and ``aclk`` at
-171.276 µm).
+The clock, reset and scan enable pins stand near the middle of the south
+edge, where both clock trees start. Their centres are listed below.
 
-The pin placer orders the pins by their connections inside the block, so
-bus bits are not in index order and the two lookup ports interleave. The
-pin order file (``doc/pin_order.txt``) lists every port with its edge, its
-order along that edge, its layer and the centre of its shape, followed by
-the supply straps and the reserved bands. It is written from the final DEF
-by ``make pin-order``, and it must be written again and passed on whenever
-the layout changes.
+===========  =======
+Pin          x (µm)
+===========  =======
+``scan_en``  133.164
+``clk``      137.388
+``rst_n``    171.084
+``aresetn``  171.180
+``aclk``     171.276
+===========  =======
 
-3 Reserved M7 bands
+The pin placer orders the pins by their connections inside the block, so bus
+bits are not in index order and the two lookup ports and the maintenance
+port interleave along the west edge. The pin order file
+(``doc/pin_order.txt``) lists every port with its edge, its order along that
+edge, its layer and the centre of its shape, followed by the supply straps
+and the reserved bands. ``make pin-order`` writes it from the final DEF, and
+it must be written again and passed on whenever the layout changes. Run 10
+wrote the same file as run 9.
+
+4 Reserved M7 bands
 ===================
 
-The core reserves one third of the M7 tracks for buses that cross the
-block. They are four vertical bands over the whole height of the die, each
-one twelfth of the die width, centred on the channels between the macro
-columns of the four banks. Their positions in run 9 are listed below.
+The core reserves one third of the M7 tracks for buses that cross the block.
+They are four vertical bands over the whole height of the die, each one
+twelfth of the die width, centred on the channels between the macro columns
+of the four banks. Their positions are listed below.
 
-======  ==============  ==============  ===========
-Band    From x (µm)     To x (µm)       Width (µm)
-======  ==============  ==============  ===========
-0       16.271          41.489          25.218
-1       70.791          96.009          25.218
-2       206.607         231.825          25.218
-3       261.127         286.345          25.218
-======  ==============  ==============  ===========
+====  ===========  =========  ==========
+Band  From x (µm)  To x (µm)  Width (µm)
+====  ===========  =========  ==========
+0     16.271       41.489     25.218
+1     70.791       96.009     25.218
+2     206.607      231.825    25.218
+3     261.127      286.345    25.218
+====  ===========  =========  ==========
 
 Routing blockages in the floorplan keep the block's own wires and vias out
-of the bands, and its M7 power straps stop outside them. The abstract has
-no M7 obstruction inside a band and obstructs M7 everywhere else, in five
-rectangles beside and between the bands. ``make check-views`` confirms both
-against the blockages of the final DEF. Every other metal layer (M1 to M6,
-M8 and M9) is obstructed over the whole block, so the core's buses must
-stay on M7 while they cross it and change layer outside it.
+of the bands, and its M7 power straps stop outside them. The abstract has no
+M7 obstruction inside a band and obstructs M7 everywhere else, in five
+rectangles beside and between the bands. Every other metal layer (M1 to M6,
+M8 and M9) is obstructed over the whole block, so the core's buses must stay
+on M7 while they cross it and change layer outside it.
 
-4 Supply and static IR drop
+5 Supply and static IR drop
 ===========================
 
-The supply pins are the block's M9 straps, which run vertically from y =
-2.151 µm to 201.159 µm. Each net has 28 straps of 1.6 µm at a pitch of
-10.8 µm, and each VDD strap lies 1.0 µm to the right of a VSS strap, the
-first VSS strap at x = 5.360 µm (run 9). The pin order file lists every
-strap. The core's grid must reach every strap of both nets. M8 carries the
-block's own mesh and has no pins.
+The supply pins are the block's vertical M9 straps, listed below. The pin
+order file gives the position of every strap.
 
-The requirements limit the static drop to 2% of the supply on each rail.
-The drops of the core's grid and of the block's own grid add, so the 2%
-counts from the core's supply to the block's cells and must be shared
-between the two levels. The block's own drop is what the sign-off IR check
-measures, with the supply held ideal on every M9 strap. The figures of
-sign-off run 9 are below, at the typical supply of 0.70 V and with the
-power of the testbench's workload.
+===========  ===========================================================================
+Item         Value
+===========  ===========================================================================
+Nets         ``VDD``, ``VSS``
+Straps       28 for each net, on M9
+Width        1.600 µm
+Pitch        10.800 µm between straps of one net
+First strap  ``VSS`` from x = 5.360 µm
+Pairing      each ``VDD`` strap starts 2.600 µm right of a ``VSS`` strap, 1.000 µm apart
+Extent       y = 2.151 to 201.159 µm
+M8           the block's own horizontal mesh, no pins
+===========  ===========================================================================
 
-=================  ==============================
-Item               Run 9
-=================  ==============================
-Block power        114.9 mW
-VDD drop           0.66% (4.63 mV), at the LRU macro of bank 0
-VSS drop           0.80% (5.62 mV)
-=================  ==============================
+The chip's grid must reach every strap of both nets. A chip grid on M9 at
+the same pitch and offset lands on the straps directly. The abstract
+obstructs M8 and M9 over the whole block, so the chip's own wires on those
+layers can meet the block only on its pins.
 
-The block keeps its own drop within 1.5% of the supply (Capuchin-MMU
-specification, section 8.6), so the core's grid may drop at most 0.5% at
-the block's straps. Run 9 measured 0.80% at most, which would leave up to
-1.2% to the core.
+The requirements limit the static drop to 2% of the supply on each rail. The
+drops of the chip's grid and of the block's own grid add, so the 2% counts
+from the chip's supply to the block's cells. The block's own drop below is
+measured with the supply held ideal on every M9 strap, at the typical supply
+of 0.70 V, where 2% is 14.0 mV, with the power of the testbench's workload,
+114.9 mW. The macro powers rest on the requirements' estimates, so these
+figures are estimates.
 
-5 Clocks
+=====================================  ===================  ===================
+Item                                   VDD                  VSS
+=====================================  ===================  ===================
+Block's own drop                       0.66% (4.63 mV)      0.80% (5.62 mV)
+Worst point                            LRU macro of bank 0  LRU macro of bank 0
+Left to the chip's grid in run 10      1.34% (9.37 mV)      1.20% (8.39 mV)
+Block's design share                   1.5% (10.5 mV)       1.5% (10.5 mV)
+Left to the chip's grid by that share  0.5% (3.5 mV)        0.5% (3.5 mV)
+=====================================  ===================  ===================
+
+The block holds its own drop within 1.5% of the supply (Capuchin-MMU
+specification, section 8.6), so the chip may always take 0.5% at the block's
+straps. The larger share of run 10 holds only for this layout and this
+power.
+
+6 Clocks
 ========
 
-The block has two clocks, which are synchronous to each other.
+The block has two clocks, which are synchronous to each other. Their periods
+in the two modes are listed below.
 
-==========  ==========  =========  =========  ========================================================
-Clock       Pin         ``func``   ``shift``  Source
-==========  ==========  =========  =========  ========================================================
-``clk``     ``clk``     1.111 ns   10 ns      core clock
-``aclk``    ``aclk``    2.222 ns   10 ns      ``clk`` divided by 2 outside the block, rising edges
-                                              aligned with those of ``clk`` at the block's pins
-==========  ==========  =========  =========  ========================================================
+========  ========  ========  =========  ======================================
+Clock     Pin       ``func``  ``shift``  Source
+========  ========  ========  =========  ======================================
+``clk``   ``clk``   1.111 ns  10 ns      core clock
+``aclk``  ``aclk``  2.222 ns  10 ns      ``clk`` divided by 2 outside the block
+========  ========  ========  =========  ======================================
 
-Paths between the two clocks are timed as single-cycle paths of 1.111 ns,
-with no synchronizer. The chip must therefore deliver the divided clock
-itself, in its phase, to the ``aclk`` pin, with each rising edge arriving
-together with a rising edge of ``clk`` at the ``clk`` pin. Skew between the
-two pins counts against those paths. Inside the block the ``aclk`` root is
-delayed to match the ``clk`` insertion delay at the crossing registers. In
-the ``shift`` mode the tester drives both pins in phase at 100 MHz.
+The division by 2 happens in the chip's clock generation, not in the block.
+The block expects the divided clock at its ``aclk`` pin in phase with
+``clk``, so that each rising edge of ``aclk`` reaches the ``aclk`` pin
+together with a rising edge of ``clk`` at the ``clk`` pin, and each falling
+edge of ``aclk`` together with the next rising edge of ``clk``. Paths
+between the two clocks are timed as single-cycle paths of 1.111 ns, with no
+synchronizer, so skew between the two pins counts against them. Inside the
+block a chain of delay buffers at the ``aclk`` root matches the ``aclk``
+insertion delay to that of ``clk`` at the crossing registers. In the
+``shift`` mode the tester drives both pins in phase at 100 MHz.
 
 The insertion delays below are the mean clock arrivals at the block's
-registers, from the pin, as measured by sign-off run 9.
+registers, measured from the pin. The chip balances the registers at the
+other end of each port to them.
 
-==========  ==========  ==========  ==========
-Clock       SS (ps)     TT (ps)     FF (ps)
-==========  ==========  ==========  ==========
-``clk``     307.0       226.4       181.2
-``aclk``    311.5       231.1       184.0
-==========  ==========  ==========  ==========
+========  =======  =======  =======
+Clock     SS (ps)  TT (ps)  FF (ps)
+========  =======  =======  =======
+``clk``   307.0    226.4    181.2
+``aclk``  311.5    231.1    184.0
+========  =======  =======  =======
 
-The same run measured 34.0 ps of clock skew at the registers and 22.0 ps
-among the port registers. The timing models carry each clock's insertion
-delay as clock-tree arcs of its pin.
+The timing figures of the block were closed with the margins and the tree
+figures below. The setup and hold uncertainties and the derates are those of
+the constraints of both modes.
 
-6 Resets
+=============================  ======================================================
+Item                           Value
+=============================  ======================================================
+Setup uncertainty              33 ps
+Hold uncertainty               8 ps, also met at FF
+Derates                        5% early and late on cells and nets, 10% on the macros
+Clock skew at the registers    34.0 ps
+Skew among the port registers  22.0 ps at FF, limit 55.6 ps
+Clock slew                     29.7 ps at TT, limit 60 ps
+Macro clock pins               on the leaves of the ``clk`` register tree
+=============================  ======================================================
+
+7 Resets
 ========
 
-Each clock domain has its own synchronous, active-low reset, and each can
-be asserted alone. The reset pins are timed as inputs of their clocks
-(section 7), so the chip must assert and release them synchronously with
-``clk`` and ``aclk``. The table below summarizes the effect of each reset.
-The edges and the port behaviour are specified in the Capuchin-MMU
-specification, section 2, and the Capuchin-MMU interface, section 6.
+Each clock domain has its own synchronous, active-low reset, and each can be
+asserted alone. ``rst_n`` is timed as an input of ``clk`` with 555 ps of
+external delay and ``aresetn`` as an input of ``aclk`` with 1,110 ps, so the
+chip must assert and release each synchronously with its clock. Edges k and
+m are the ``clk`` edges at which ``rst_n`` is first sampled low and first
+sampled high again, and j and n the ``aclk`` edges for ``aresetn``. The
+table below gives the effect of each reset and what the ports accept during
+and after it. The Capuchin-MMU specification, sections 2.2 and 2.3, and the
+Capuchin-MMU interface, section 6, give the full behaviour.
 
-====================  ==================================================  ===============================================
-Reset                 Effect                                              Ports held off
-====================  ==================================================  ===============================================
-``rst_n`` alone       clears the ERAT, SLB, array valid bits and          ``ls*_req_ready``, ``mnt_req_ready``,
-                      pipelines of the ``clk`` domain, and keeps the      ``wk_rsp_ready``, ``wk_req_valid``,
-                      walk-id busy bits and a pending maintenance         ``ls*_rsp_valid``
-                      operation, which is acknowledged after the reset
-``aresetn`` alone     returns the AXI registers to their reset values,    ``axi_awready``, ``axi_wready``,
-                      which the ``clk`` domain sees as a configuration    ``axi_arready``, ``axi_bvalid``,
-                      write                                               ``axi_rvalid``
-both together         power-on reset, at least 8 ``clk`` cycles long,     all of the above
-                      which also clears the walk-id busy bits and the
-                      pending operation without acknowledging it
-====================  ==================================================  ===============================================
++------------------+--------------------------------+------------------------------------+--------------------------------+
+| Reset            | Effect                         | Ports during the reset             | After the reset                |
++==================+================================+====================================+================================+
+| ``rst_n`` alone  | Clears the ERAT, the SLB, the  | The ready outputs of the lookup    | Requests are accepted from     |
+|                  | 4,096 array valid bits, the    | and maintenance ports,             | edge m+2. A pending operation  |
+|                  | pipelines, the miss            | ``wk_rsp_ready`` and               | is acknowledged once at edge   |
+|                  | controllers, the crossbar, the | ``wk_req_valid`` are low at edges  | m+2, and the next operation is |
+|                  | refill queue and the walk      | k+1 to m+1. A response registered  | accepted at edge m+6 at the    |
+|                  | request register. Keeps the    | before the reset can still be      | earliest. Responses to walks   |
+|                  | walk-id busy bits and a        | sampled at edges k+1 and k+2, and  | issued before the reset are    |
+|                  | pending maintenance operation. | an acknowledge at edge k+1. A walk | accepted and dropped. Lookups  |
+|                  | The ``aclk`` domain keeps all  | request not accepted by edge k is  | give fault 1 until slbmte      |
+|                  | its registers.                 | withdrawn. AXI transfers continue. | writes a segment.              |
++------------------+--------------------------------+------------------------------------+--------------------------------+
+| ``aresetn``      | Returns the AXI registers to   | The AXI ready outputs are low at   | The first AXI transfer is      |
+| alone            | their reset values, PERR_LOG   | edges j+1 to n+1, and              | accepted at edge n+2. Lookup   |
+|                  | and INJECT included. The       | ``axi_bvalid`` and ``axi_rvalid``  | responses sampled 12 or more   |
+|                  | ``clk`` domain sees LPID       | at edges j+3 to n+1. A transfer    | ``clk`` cycles after edge j    |
+|                  | return to 0 and ENABLE to 0x3, | without its response by edge j may | reflect the reset values.      |
+|                  | with the effect of a           | be lost. The other ports are not   |                                |
+|                  | configuration write, which     | affected, and no lookup is lost.   |                                |
+|                  | flushes the ERAT and restarts  |                                    |                                |
+|                  | the requests in flight.        |                                    |                                |
+|                  | Nothing else is cleared.       |                                    |                                |
++------------------+--------------------------------+------------------------------------+--------------------------------+
+| both together,   | Power-on reset. Also clears    | All of the above.                  | The walker must not answer a   |
+| at least 8       | the walk-id busy bits and the  |                                    | walk issued before the         |
+| ``clk`` cycles   | pending operation, which is    |                                    | power-on reset. The block      |
+|                  | not acknowledged.              |                                    | needs a power-on reset after a |
+|                  |                                |                                    | scan shift before it is used.  |
++------------------+--------------------------------+------------------------------------+--------------------------------+
 
-The walker must not answer a walk issued before a power-on reset, and the
-block must receive a power-on reset after a scan shift before it is used.
+8 Port budgets and hold
+=======================
 
-7 Port budgets
-==============
+The port budgets are the external input and output delays of the functional
+constraints. They count from the mean clock arrival at the block's registers
+(section 6), so the registers at the other end of each port must be clocked
+with the same insertion delay. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF. The setup
+slacks are those of the routed block on the hand-off SPEF at the slow corner
+(Capuchin-MMU specification, section 8.7).
 
-The budgets are the external input and output delays of the functional
-constraints, listed below. They count from the mean clock arrival at the
-block's registers (section 5), so the registers at the other end of each
-port must be clocked with the same insertion delay. Every minimum delay is
-0, every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is
-loaded with 10 fF.
+===========================  =================  ==========  ===========  ======================  =======================
+Ports                        Clock              Input (ps)  Output (ps)  Input setup slack (ps)  Output setup slack (ps)
+===========================  =================  ==========  ===========  ======================  =======================
+``ls0_``, ``ls1_``           ``clk``            445         445          245.7                   164.2
+``mnt_``                     ``clk``            500         500          141.2                   172.4
+``wk_``                      ``clk``            610         610          128.3                   161.3
+``axi_``                     ``aclk``           1,110       1,110        809.0                   898.1
+``rst_n``, ``aresetn``       ``clk``, ``aclk``  555, 1,110               322.4
+``scan_en``, chains 0 to 14  ``clk``            555         555
+chain 15                     ``aclk``           555         555
+every port in ``shift``      both               4,000       4,000
+===========================  =================  ==========  ===========  ======================  =======================
 
-========================================  ==========  ===========  ============
-Ports                                     Clock       Input (ps)   Output (ps)
-========================================  ==========  ===========  ============
-``ls0_``, ``ls1_``                        ``clk``     445          445
-``mnt_``                                  ``clk``     500          500
-``wk_``                                   ``clk``     610          610
-``axi_``                                  ``aclk``    1,110        1,110
-``rst_n``                                 ``clk``     555
-``aresetn``                               ``aclk``    1,110
-``scan_en``, scan chains 0 to 14          ``clk``     555          555
-scan chain 15                             ``aclk``    555          555
-every port in the ``shift`` mode          both        4,000        4,000
-========================================  ==========  ===========  ============
+Every minimum input and output delay is 0 ps, and the block was closed for
+hold with these values. An input may therefore change at the reference clock
+edge, the mean register arrival of its clock, and no earlier. Run 10
+measured the hold slacks below at the fast corner, where they are smallest.
 
-In the ``shift`` mode the AXI port, ``aresetn`` and scan chain 15 count
-from ``aclk`` and every other port from ``clk``. Inputs are registered at
-once and outputs come from registers, except the ready outputs, which pass
-short logic after their registers.
+===================================  ==================  ===========================
+Ports                                Minimum delay (ps)  Worst hold slack at FF (ps)
+===================================  ==================  ===========================
+``ls0_``, ``ls1_`` inputs            0                   +5.8 (``ls0_req_ea[34]``)
+``mnt_``, ``wk_``, ``rst_n`` inputs  0                   +5.8 or more¹
+``axi_`` inputs                      0                   +7.7 (``axi_araddr[5]``)
+outputs                              0                   +49.8 (``axi_rdata[27]``)
+===================================  ==================  ===========================
 
-8 Hand-off views
-================
+¹ The hold report of run 10 lists only the worst input path of ``clk``,
+which is a lookup input, so the figure of each of these ports alone is not
+recorded.
 
-``make views`` writes the hand-off views from the final database of
-``make layout`` into ``build/views``. On the current layout this took 17 s
-with six jobs in parallel (``make -j6 views``) and 39 s with one. Each timing model and each set of
-constraints is written in a session of its own, with the Liberty of one
-corner loaded. The models are written from a copy of the functional
-constraints without the ``set_driving_cell`` lines, which the build makes
-at run time, because a model would otherwise count the clock pin's driver
-into every arc. The files are listed below.
+The hold margin at the inputs is small. The chip's paths into the block must
+keep their earliest arrival at or after the reference edge, with the chip's
+own clock skew to the block counted in, and they are best checked with the
+timing models and propagated clocks or with flat timing. Inputs are
+registered at once and outputs come from registers, except the ready
+outputs, which pass short logic after their registers.
 
-==============================  =====================================================================
-File                            View
-==============================  =====================================================================
-``capuchin_mmu.gds``            layout, merged with the cells' layouts
-``capuchin_mmu.lef``            abstract with the pins on their layers, the supply straps on M9 and
-                                the obstructions of section 3
-``capuchin_mmu.v``              netlist of the routed block
-``capuchin_mmu_slow.lib``       timing model of the ports in the ``func`` mode, SS, 0.63 V, 100 °C
-``capuchin_mmu_typ.lib``        the same at TT, 0.70 V, 25 °C
-``capuchin_mmu_fast.lib``       the same at FF, 0.77 V, 0 °C
-``capuchin_mmu_CORNER.spef``    parasitics of the routed block, one file for each corner (``slow``,
-                                ``typ``, ``fast``)
-``capuchin_mmu_MODE.sdc``       constraints of each mode (``func``, ``shift``), with the reference
-                                registers of the port budgets written out, in ps and fF
-``pin_order.txt``               the pin order of section 2
-==============================  =====================================================================
+9 Scan
+======
+
+All 13,606 flip-flops are scan flip-flops in 16 chains. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, whose pins are on the south edge. The
+lengths come from the scan stitch log of run 10, and the scan shift
+simulation traced every chain through the routed netlist. The scan flip-flop
+of the kit has only an inverting output, so a chain with an odd number of
+inversions delivers its pattern inverted. The chains are listed below, with
+the centres of their pins.
+
+=====  =================================  ==========  ===========  ========  ======  ========
+Chain  Ports                              In, x (µm)  Out, x (µm)  Domain    Length  Inverted
+=====  =================================  ==========  ===========  ========  ======  ========
+0      ``scan_in[0]``, ``scan_out[0]``    20.652      149.964      ``clk``   901     yes
+1      ``scan_in[1]``, ``scan_out[1]``    149.868     168.876      ``clk``   901     yes
+2      ``scan_in[2]``, ``scan_out[2]``    168.684     157.644      ``clk``   901     yes
+3      ``scan_in[3]``, ``scan_out[3]``    156.684     282.444      ``clk``   901     yes
+4      ``scan_in[4]``, ``scan_out[4]``    281.196     139.596      ``clk``   901     yes
+5      ``scan_in[5]``, ``scan_out[5]``    139.308     98.892       ``clk``   900     no
+6      ``scan_in[6]``, ``scan_out[6]``    98.412      295.692      ``clk``   900     no
+7      ``scan_in[7]``, ``scan_out[7]``    295.116     74.316       ``clk``   900     no
+8      ``scan_in[8]``, ``scan_out[8]``    74.508      124.044      ``clk``   900     no
+9      ``scan_in[9]``, ``scan_out[9]``    123.468     159.564      ``clk``   900     no
+10     ``scan_in[10]``, ``scan_out[10]``  159.180     276.204      ``clk``   900     no
+11     ``scan_in[11]``, ``scan_out[11]``  275.628     174.924      ``clk``   900     no
+12     ``scan_in[12]``, ``scan_out[12]``  174.828     174.540      ``clk``   900     no
+13     ``scan_in[13]``, ``scan_out[13]``  174.252     174.156      ``clk``   900     no
+14     ``scan_in[14]``, ``scan_out[14]``  173.868     272.268      ``clk``   900     no
+15     ``scan_in[15]``, ``scan_out[15]``  178.764     189.996      ``aclk``  101     yes
+=====  =================================  ==========  ===========  ========  ======  ========
+
+In the ``shift`` mode ``scan_en`` is 1 and the tester drives ``clk`` and
+``aclk`` in phase at 100 MHz. Every port has 4,000 ps of external input and
+output delay and 0 ps of minimum delay. Chain 15, the AXI ports and
+``aresetn`` count from the ``aclk`` registers and every other port from the
+``clk`` registers. The uncertainties are 33 ps for setup and 8 ps for hold.
+Run 10 measured +5.51 ns of setup slack at SS and +5.8 ps of hold slack at
+FF in this mode, and the scan shift simulation passed through all 16 chains
+(1,891 shift cycles).
+
+``scan_en`` itself is held constant in each mode, at 0 in ``func`` and at 1
+in ``shift``, so its change between capture and shift is timed in neither.
+The tester must let its buffer tree settle before the next clock edge. After
+a shift the block needs a power-on reset before functional use.
+
+10 Hand-off views
+=================
+
+``make views`` writes the hand-off views from the final database of ``make
+layout`` into ``build/views``. Each timing model and each set of constraints
+is written in a session of its own, with the Liberty of one corner loaded.
+The views, how each is built and what checked it in run 10 are listed below.
+
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| File                           | Built by                                     | Checked by, in run 10                      |
++================================+==============================================+============================================+
+| ``capuchin_mmu.gds``           | Final DEF merged with the cells' layouts.    | DRC deck of the sign-off command on 131 of |
+|                                | The macros are abstracts without layout and  | the die's 651 windows, and its LVS, which  |
+|                                | stay empty cells.                            | traces the metal to the cells' pins,       |
+|                                |                                              | passed.                                    |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``capuchin_mmu.lef``           | The router's abstract with every used layer  | ``make check-views`` (outline, class, pins |
+|                                | obstructed, then the M7 obstruction replaced | against the final DEF, supply layer,       |
+|                                | by the five rectangles outside the bands.    | obstruction of each layer, open bands)     |
+|                                | Pins on their layers, supplies on M9.        | passed.                                    |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``capuchin_mmu.v``             | Copy of the routed netlist.                  | Equivalence with the synthesized netlist   |
+|                                |                                              | and the RTL, all 11 testbench runs on it,  |
+|                                |                                              | the scan shift and the four-state reset    |
+|                                |                                              | simulations passed.                        |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``capuchin_mmu_slow.lib``,     | Timing model of the ports in ``func`` at     | ``make check-views`` read 10 arcs at each  |
+| ``_typ.lib``, ``_fast.lib``    | each corner, from the functional constraints | corner, and every clock-to-output is       |
+|                                | without the ``set_driving_cell`` lines, with | shorter at FF than at TT and at TT than at |
+|                                | propagated clocks. The arcs include the      | SS.                                        |
+|                                | clock insertion delay.                       |                                            |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``capuchin_mmu_slow.spef``,    | One extraction of the routed block, copied   | Not checked as a file. The sign-off        |
+| ``_typ.spef``, ``_fast.spef``  | for each corner, so the three files are      | command extracts its own parasitics, on    |
+|                                | equal.                                       | which the setup slack of a pipeline stage  |
+|                                |                                              | reads from 1.0 ps less to 22.1 ps more     |
+|                                |                                              | (specification, section 8.7).              |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``capuchin_mmu_func.sdc``,     | Constraints of each mode, written with the   | Not read back.                             |
+| ``_shift.sdc``                 | reference registers of the port budgets, in  |                                            |
+|                                | ps and fF.                                   |                                            |
++--------------------------------+----------------------------------------------+--------------------------------------------+
+| ``pin_order.txt``              | Written from the final DEF (section 3).      | Written from the same DEF that the         |
+|                                |                                              | abstract check compares.                   |
++--------------------------------+----------------------------------------------+--------------------------------------------+
 
 A model's arcs count from the clock at the block's pin and include the
 insertion delay. With ideal clocks the timer takes that delay off again, so
-a top must time the block with propagated clocks. Its setup and hold checks include the block's
-derates (5%, and 10% on the macros). The macros have a typical view only,
-which every corner uses, and the extraction has one set of rules, so the
-three SPEF files hold the same parasitics. Figures that rest on the
-macros' view are estimates.
+a top must time the block with propagated clocks. The setup and hold checks
+of the models include the block's derates (5%, and 10% on the macros). The
+macros have a typical view only, which every corner uses, so figures that
+rest on it are estimates.
 
-``make check-views`` reads the abstract back in OpenROAD and checks its
-outline, its pins against the final DEF, the obstructions of every metal
-layer and the bands. It then reads the three models in OpenSTA, reports
-setup, hold and clock-to-output arcs of sampled ports at each corner, and
-checks that every clock-to-output is shorter at FF than at TT and shorter
-at TT than at SS. ``make check-views-defects`` gives the checks an
-abstract with an M7 obstruction across the bands and a fast model that is
-the slow one renamed, and passes only when both fail.
+11 Not checked
+==============
 
-9 Open items
-============
+The items below were not checked in run 10.
 
-The block is signed off by run 9, and the views of this section were
-written from the signed-off database in the same run. No top has read
-them yet. Only the ``func`` mode has a timing
-model.
+* No top has read the views yet, and no chip route has reached the
+  abstract.
+* Orientations other than R0, and the abstract without a ``SYMMETRY``
+  statement.
+* A timing model of the ``shift`` mode, which does not exist.
+* The hand-off SPEF and SDC files themselves.
+* The macros' timing at SS and FF and their layouts. Their views are
+  typical only, and DRC and LVS take them as black boxes.
+* DRC outside the 131 windows that the deck ran on, device extraction in
+  LVS, and antenna rules, which the kit does not define.
+* The change of ``scan_en`` between the modes (section 9).
+* Dynamic IR drop and electromigration, for which the kit gives no current
+  limits, and the drop of the chip's grid.
+* The density of the bank logic in the placed block.
