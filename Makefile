@@ -371,15 +371,33 @@ reset-check-defect:
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Bench checks first, then the flow through placement with its checks
+CI_PASSED := $(BUILD)/ci/passed
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+# Lists a step that has passed, for the closing line to count, and says
+# so: $(call ci_passed,NAME)
+ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
+
+# Bench checks first, then the flow through placement with its checks.
+# Make stops at the first step that fails, before that step is listed.
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	@mkdir -p $(dir $(CI_PASSED))
+	@rm -f $(CI_PASSED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	@$(call ci_passed,bench checks)
 	$(MAKE) place
-	$(MAKE) check-placed check-placed-defect
+	@$(call ci_passed,placement)
+	$(MAKE) check-placed
+	@$(call ci_passed,placement check)
+	$(MAKE) check-placed-defect
+	@$(call ci_passed,placement check on a defect)
 	$(MAKE) check-floorplan
+	@$(call ci_passed,floorplan check)
 	$(MAKE) equivalence
+	@$(call ci_passed,equivalence)
 	$(MAKE) early
-	@echo "ci: 7 passed, 0 failed"
+	@$(call ci_passed,early sign-off)
+	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 clean:
 	rm -rf $(BUILD)/*
