@@ -357,7 +357,7 @@ a shift the block needs a power-on reset before functional use.
 
 ``make views`` writes the hand-off views from the final database of ``make
 layout`` into ``build/views``. Each timing model and each set of constraints
-is written in a session of its own, with the Liberty of one corner loaded.
+is written by a tool run of its own, with the Liberty of one corner loaded.
 The views, how each is built and what checked it in run 10 are listed below.
 
 +--------------------------------+----------------------------------------------+--------------------------------------------+
