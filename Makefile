@@ -269,6 +269,20 @@ check-placed-defect: $(BUILD)/place/placed.odb
 	grep -q '^FAIL   placement' $(BUILD)/check_placed/overlap.log
 	@echo "check-placed: the overlapping cells were found"
 
+# Worst setup path of each pipeline stage and port group of the routed
+# block at the slow corner, for the specification's timing budgets
+.PHONY: stage-timing
+
+STAGE_NETLIST ?= $(FINAL).v
+STAGE_SPEF    ?= $(FINAL).spef
+STAGE_DIR     := $(BUILD)/stage_timing
+
+stage-timing: $(STAGE_NETLIST) $(STAGE_SPEF) $(FUNC_SDC) scripts/stage_timing.tcl $(SETTINGS)
+	mkdir -p $(STAGE_DIR)
+	NETLIST_FILE=$(STAGE_NETLIST) SPEF_FILE=$(STAGE_SPEF) SDC_FILE=$(FUNC_SDC) REPORT_FILE=$(STAGE_DIR)/stages.rpt \
+	    $(TIMER) scripts/stage_timing.tcl > $(STAGE_DIR)/stages.log 2>&1 || (tail -20 $(STAGE_DIR)/stages.log; false)
+	cat $(STAGE_DIR)/stages.rpt
+
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
@@ -395,15 +409,37 @@ walk-id-defect:
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Bench checks first, then the flow through placement with its checks
+CI_PASSED := $(BUILD)/ci/passed
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+# Lists a step that has passed, for the closing line to count, and says
+# so: $(call ci_passed,NAME)
+ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
+
+# Bench checks first, then the flow through placement with its checks.
+# Make stops at the first step that fails, before that step is listed.
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	@mkdir -p $(dir $(CI_PASSED))
+	@rm -f $(CI_PASSED)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	@$(call ci_passed,bench checks)
 	$(MAKE) place
-	$(MAKE) check-placed check-placed-defect
-	$(MAKE) check-floorplan check-floorplan-defect
+	@$(call ci_passed,placement)
+	$(MAKE) check-placed
+	@$(call ci_passed,placement check)
+	$(MAKE) check-placed-defect
+	@$(call ci_passed,placement check on a defect)
+	$(MAKE) check-floorplan
+	@$(call ci_passed,floorplan check)
+	$(MAKE) check-floorplan-defect
+	@$(call ci_passed,floorplan check on a defect)
+	$(MAKE) walk-id-defect
+	@$(call ci_passed,walk-id check on a defect)
 	$(MAKE) equivalence
+	@$(call ci_passed,equivalence)
 	$(MAKE) early
-	@echo "ci: 7 passed, 0 failed"
+	@$(call ci_passed,early sign-off)
+	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 clean:
 	rm -rf $(BUILD)/*
