@@ -215,26 +215,39 @@ views: $(VIEW_FILES)
 
 pin-order: $(PIN_ORDER)
 
+# The abstract routed in a trial top: $(call trial_top,ABSTRACT,FOLDER)
+trial_top  = ABSTRACT_FILE=$(1) DEF_FILE=$(FINAL).def WORK_DIR=$(2) THREADS=$(THREADS) \
+             $(LAYOUT) scripts/trial_top.tcl > $(2)/trial_top.log 2>&1
+
 check-views: $(VIEWS)/$(DESIGN).lef $(MODELS)
 	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
-	mkdir -p $(VIEWS)/check
+	mkdir -p $(VIEWS)/check $(VIEWS)/trial
 	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
+	$(call trial_top,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/trial) || (tail -20 $(VIEWS)/trial/trial_top.log; false)
+	sed -n '/^abstract /,$$p' $(VIEWS)/trial/trial_top.log
 
-# An abstract with an M7 obstruction across the bands, and a fast model
-# that is the slow one renamed, must each fail
+# An abstract with an M7 obstruction across the bands, a fast model
+# that is the slow one renamed and an abstract without its M7
+# obstruction must each fail
 check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
-	mkdir -p $(VIEWS)/defect
+	mkdir -p $(VIEWS)/defect/trial_band $(VIEWS)/defect/trial_open
 	sed '/^    LAYER M7 ;$$/a\     RECT  0.000 100.000 300.000 100.500 ;' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/$(DESIGN).lef
 	! ABSTRACT_FILE=$(VIEWS)/defect/$(DESIGN).lef DEF_FILE=$(FINAL).def \
 	    $(VIEWER) scripts/check_abstract.tcl > $(VIEWS)/defect/abstract.log 2>&1
 	grep '^FAIL   bands.open' $(VIEWS)/defect/abstract.log
+	! $(call trial_top,$(VIEWS)/defect/$(DESIGN).lef,$(VIEWS)/defect/trial_band)
+	grep '^FAIL   bands.crossing' $(VIEWS)/defect/trial_band/trial_top.log
 	cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/defect/
 	sed 's/$(DESIGN)_slow/$(DESIGN)_fast/' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEWS)/defect/$(DESIGN)_fast.lib
 	! MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
 	    $(TIMER) scripts/check_timing_models.tcl > $(VIEWS)/defect/models.log 2>&1
 	grep '^FAIL   corners.clock_to_output' $(VIEWS)/defect/models.log
-	@echo "check-views: both defects were found"
+	sed '/^    LAYER M7 ;$$/,/^    LAYER /{/^    LAYER M7 ;$$/d;/^     RECT /d}' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/open.lef
+	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/open.lef
+	! $(call trial_top,$(VIEWS)/defect/open.lef,$(VIEWS)/defect/trial_open)
+	grep '^FAIL   bands.only' $(VIEWS)/defect/trial_open/trial_top.log
+	@echo "check-views: all three defects were found"
 
 # ------------------------------------------------------------------
 # Checks
