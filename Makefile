@@ -219,17 +219,24 @@ pin-order: $(PIN_ORDER)
 trial_top  = ABSTRACT_FILE=$(1) DEF_FILE=$(FINAL).def WORK_DIR=$(2) THREADS=$(THREADS) \
              $(LAYOUT) scripts/trial_top.tcl > $(2)/trial_top.log 2>&1
 
-check-views: $(VIEWS)/$(DESIGN).lef $(MODELS)
+# Pins of an abstract against the DEF, the GDS and the pin order:
+# $(call check_pins,ABSTRACT)
+check_pins = $(STREAM) -rd lef_file=$(1) -rd def_file=$(FINAL).def -rd gds_file=$(VIEWS)/$(DESIGN).gds \
+             -rd pin_order_file=$(PIN_ORDER) -rd tech_file=$(STREAM_TECH) -r scripts/check_pins.py
+
+# The committed pin order is checked as it stands, not made anew
+check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
 	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
+	$(call check_pins,$(VIEWS)/$(DESIGN).lef)
 	mkdir -p $(VIEWS)/check $(VIEWS)/trial
 	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
 	$(call trial_top,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/trial) || (tail -20 $(VIEWS)/trial/trial_top.log; false)
 	sed -n '/^abstract /,$$p' $(VIEWS)/trial/trial_top.log
 
 # An abstract with an M7 obstruction across the bands, a fast model
-# that is the slow one renamed and an abstract without its M7
-# obstruction must each fail
-check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
+# that is the slow one renamed, an abstract without its M7 obstruction
+# and one with a pin moved must each fail
+check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
 	mkdir -p $(VIEWS)/defect/trial_band $(VIEWS)/defect/trial_open
 	sed '/^    LAYER M7 ;$$/a\     RECT  0.000 100.000 300.000 100.500 ;' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/$(DESIGN).lef
@@ -247,7 +254,13 @@ check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/open.lef
 	! $(call trial_top,$(VIEWS)/defect/open.lef,$(VIEWS)/defect/trial_open)
 	grep '^FAIL   bands.only' $(VIEWS)/defect/trial_open/trial_top.log
-	@echo "check-views: all three defects were found"
+	awk '/^  PIN aclk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.96; $$4 += 0.96; pin = 0 } { print }' \
+	    $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/moved.lef
+	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/moved.lef
+	! $(call check_pins,$(VIEWS)/defect/moved.lef) > $(VIEWS)/defect/pins.log 2>&1
+	grep '^FAIL   lef_def.shapes' $(VIEWS)/defect/pins.log
+	grep '^FAIL   pin_order.ports' $(VIEWS)/defect/pins.log
+	@echo "check-views: all four defects were found"
 
 # ------------------------------------------------------------------
 # Checks
