@@ -92,6 +92,34 @@ against the blockages of the final DEF. Every other metal layer (M1 to M6,
 M8 and M9) is obstructed over the whole block, so the core's buses must
 stay on M7 while they cross it and change layer outside it.
 
+A trial top uses the abstract as a core would. It places the block in a die
+5.76 µm larger on each side, lays a straight M7 bus from the south edge to
+the north edge on every band track that keeps the wide-metal spacing of
+0.072 µm from the obstructions, and routes a net from the die edge to every
+signal pin of the block. Four probe nets start south of the block, under
+the M7 obstruction, and must go around it to the north edge. The detailed
+router then checks every wire. The figures below are those of the trial
+top on the abstract of run 10.
+
+==============================================  ===========
+Figure                                          Value
+==============================================  ===========
+M7 tracks over the block                        4,728
+Tracks with their centre in a band              1,578
+Buses laid, 391 in each band                    1,564
+Block pins reached from the die edge            764 of 764
+Probe nets routed around the block              4 of 4
+Router violations                               0
+Top M7 wire over the block outside the bands    0
+==============================================  ===========
+
+The 14 tracks without a bus lie within 0.088 µm of a band edge. The
+obstruction is drawn flush with the band, although the block's nearest M7
+strap stands 0.5 µm away, so a core loses those tracks to the spacing rule.
+The buses are laid as straight wires on assigned tracks, because the
+global router keeps part of each gcell's tracks free and does not fill a
+band by itself.
+
 4 Supply and static IR drop
 ===========================
 
@@ -254,17 +282,22 @@ macros' view are estimates.
 
 ``make check-views`` reads the abstract back in OpenROAD and checks its
 outline, its pins against the final DEF, the obstructions of every metal
-layer and the bands. It then reads the three models in OpenSTA, reports
-setup, hold and clock-to-output arcs of sampled ports at each corner, and
-checks that every clock-to-output is shorter at FF than at TT and shorter
-at TT than at SS. ``make check-views-defects`` gives the checks an
-abstract with an M7 obstruction across the bands and a fast model that is
-the slow one renamed, and passes only when both fail.
+layer and the bands. It compares the abstract's pins with those of the
+final DEF, of the GDS (pin shapes on datatype 251 and labels on datatype 2
+of each metal) and of the committed pin order file, in name, layer, shape
+and direction. It then reads the three models in OpenSTA, reports setup,
+hold and clock-to-output arcs of sampled ports at each corner, and checks
+that every clock-to-output is shorter at FF than at TT and shorter at TT
+than at SS. Last, it routes the trial top of section 3.
+``make check-views-defects`` gives the checks an abstract with an M7
+obstruction across the bands, a fast model that is the slow one renamed,
+an abstract without its M7 obstruction and an abstract with one pin moved,
+and passes only when each fails.
 
 9 Open items
 ============
 
 The block is signed off by run 9, and the views of this section were
 written from the signed-off database in the same run. No top has read
-them yet. Only the ``func`` mode has a timing
-model.
+them yet, apart from the trial top of section 3. Only the ``func`` mode has
+a timing model.
