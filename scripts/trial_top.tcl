@@ -348,8 +348,9 @@ foreach band $bands {
     lappend top_bands [list [expr {$margin + [lindex $band 0]}] [expr {$margin + [lindex $band 1]}]]
 }
 
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 set unrouted {}
 set over_block 0
 set reached {}
@@ -367,28 +368,31 @@ foreach net [$block getNets] {
     # outside every band
     set segments {}
     set through_band 0
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        dict lappend segments $layer $box
-        if {$layer ne $reserved_layer || ![touching $box $block_box]} {
-            continue
-        }
-        lassign $box x0 y0 x1 y1
-        set inside 0
-        foreach band $top_bands {
-            if {$x0 >= [lindex $band 0] && $x1 <= [lindex $band 1]} {
-                set inside 1
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                continue
             }
-        }
-        if {!$inside} {
-            incr over_block
-        } elseif {$y0 <= [lindex $block_box 1] && $y1 >= [lindex $block_box 3]} {
-            set through_band 1
+            set layer [[$shape getTechLayer] getName]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            dict lappend segments $layer $box
+            if {$layer ne $reserved_layer || ![touching $box $block_box]} {
+                continue
+            }
+            lassign $box x0 y0 x1 y1
+            set inside 0
+            foreach band $top_bands {
+                if {$x0 >= [lindex $band 0] && $x1 <= [lindex $band 1]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                incr over_block
+            } elseif {$y0 <= [lindex $block_box 1] && $y1 >= [lindex $block_box 3]} {
+                set through_band 1
+            }
         }
     }
 
