@@ -114,8 +114,10 @@ Top M7 wire over the block outside the bands    0
 ==============================================  ===========
 
 The 14 tracks without a bus lie within 0.088 µm of a band edge. The
-obstruction is drawn flush with the band, although the block's nearest M7
-strap stands 0.5 µm away, so a core loses those tracks to the spacing rule.
+obstruction is drawn flush with the band and counts as wide metal, so a
+bus keeps 0.072 µm from it. The block's own M7 wires stop at least
+0.103 µm short of a band and its M7 straps 0.5 µm (run 10), so those
+tracks are lost to the drawing of the abstract, not to the block's layout.
 The buses are laid as straight wires on assigned tracks, because the
 global router keeps part of each gcell's tracks free and does not fill a
 band by itself.
