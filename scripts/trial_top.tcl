@@ -303,7 +303,8 @@ foreach kind {bus probe} xs [list $crossings $probes] {
 # The buses take every band track, as the chip's bus plan lays them:
 # straight wires drawn here, which the detailed router then checks
 # with the rest. The global router keeps a share of each gcell's
-# tracks free and would send a tenth of these nets around the block.
+# tracks free and would send one in twelve of these nets around the
+# block.
 set encoder [odb::dbWireEncoder]
 set index 0
 foreach x $crossings {
