@@ -215,26 +215,52 @@ views: $(VIEW_FILES)
 
 pin-order: $(PIN_ORDER)
 
-check-views: $(VIEWS)/$(DESIGN).lef $(MODELS)
-	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
-	mkdir -p $(VIEWS)/check
-	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
+# The abstract routed in a trial top: $(call trial_top,ABSTRACT,FOLDER)
+trial_top  = ABSTRACT_FILE=$(1) DEF_FILE=$(FINAL).def WORK_DIR=$(2) THREADS=$(THREADS) \
+             $(LAYOUT) scripts/trial_top.tcl > $(2)/trial_top.log 2>&1
 
-# An abstract with an M7 obstruction across the bands, and a fast model
-# that is the slow one renamed, must each fail
-check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
-	mkdir -p $(VIEWS)/defect
+# Pins of an abstract against the DEF, the GDS and the pin order:
+# $(call check_pins,ABSTRACT)
+check_pins = $(STREAM) -rd lef_file=$(1) -rd def_file=$(FINAL).def -rd gds_file=$(VIEWS)/$(DESIGN).gds \
+             -rd pin_order_file=$(PIN_ORDER) -rd tech_file=$(STREAM_TECH) -r scripts/check_pins.py
+
+# The committed pin order is checked as it stands, not made anew
+check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
+	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
+	$(call check_pins,$(VIEWS)/$(DESIGN).lef)
+	mkdir -p $(VIEWS)/check $(VIEWS)/trial
+	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
+	$(call trial_top,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/trial) || (tail -20 $(VIEWS)/trial/trial_top.log; false)
+	sed -n '/^abstract /,$$p' $(VIEWS)/trial/trial_top.log
+
+# An abstract with an M7 obstruction across the bands, a fast model
+# that is the slow one renamed, an abstract without its M7 obstruction
+# and one with a pin moved must each fail
+check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
+	mkdir -p $(VIEWS)/defect/trial_band $(VIEWS)/defect/trial_open
 	sed '/^    LAYER M7 ;$$/a\     RECT  0.000 100.000 300.000 100.500 ;' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/$(DESIGN).lef
 	! ABSTRACT_FILE=$(VIEWS)/defect/$(DESIGN).lef DEF_FILE=$(FINAL).def \
 	    $(VIEWER) scripts/check_abstract.tcl > $(VIEWS)/defect/abstract.log 2>&1
 	grep '^FAIL   bands.open' $(VIEWS)/defect/abstract.log
+	! $(call trial_top,$(VIEWS)/defect/$(DESIGN).lef,$(VIEWS)/defect/trial_band)
+	grep '^FAIL   bands.crossing' $(VIEWS)/defect/trial_band/trial_top.log
 	cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/defect/
 	sed 's/$(DESIGN)_slow/$(DESIGN)_fast/' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEWS)/defect/$(DESIGN)_fast.lib
 	! MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
 	    $(TIMER) scripts/check_timing_models.tcl > $(VIEWS)/defect/models.log 2>&1
 	grep '^FAIL   corners.clock_to_output' $(VIEWS)/defect/models.log
-	@echo "check-views: both defects were found"
+	sed '/^    LAYER M7 ;$$/,/^    LAYER /{/^    LAYER M7 ;$$/d;/^     RECT /d}' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/open.lef
+	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/open.lef
+	! $(call trial_top,$(VIEWS)/defect/open.lef,$(VIEWS)/defect/trial_open)
+	grep '^FAIL   bands.only' $(VIEWS)/defect/trial_open/trial_top.log
+	awk '/^  PIN aclk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 0.96; $$4 += 0.96; pin = 0 } { print }' \
+	    $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/moved.lef
+	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/moved.lef
+	! $(call check_pins,$(VIEWS)/defect/moved.lef) > $(VIEWS)/defect/pins.log 2>&1
+	grep '^FAIL   lef_def.shapes' $(VIEWS)/defect/pins.log
+	grep '^FAIL   pin_order.ports' $(VIEWS)/defect/pins.log
+	@echo "check-views: all four defects were found"
 
 # ------------------------------------------------------------------
 # Checks
