@@ -987,16 +987,51 @@ macro input net driven over a short path needs about 25 to 30 ps of delay
 cells. The four banks have about 800 macro input nets in use (in each bank 4
 chip enables, 4 write enables, 8 address bits, 128 write-data bits and 60
 LRU inputs), so the hold repair may add 800 to 1,600 delay cells. This rests
-on the typical-only view and is an estimate.
+on the typical-only view and is an estimate. The routed block of sign-off
+run 13 holds 2,068 hold buffers in all. About 330 of them serve macro
+inputs, 86 serve scan inputs, and most of the rest serve the registers
+behind the input ports, whose minimum input delay is 0 ps.
 
 8.9 Clock trees
 ---------------
 
 One tree is built for ``clk`` and one for ``aclk``, both from pins at the
-centre of the south edge. The ``aclk`` root is delayed to match the ``clk``
-insertion delay at the crossing registers. The clock pins of the macros join
-the register tree of ``clk`` rather than a separate macro tree, so the bank
-stages see the same skew as register-to-register paths.
+middle of the south edge (section 8.3). The ``clk`` tree runs from its pin
+up the central column to a buffer at the die's centre, branches there
+toward the four banks and the column, and ends in clusters of sinks that
+the tree builder forms from the registers' places. The clock pins of the 20
+macros join the register tree of ``clk`` as sinks of its clusters rather
+than a separate macro tree, so the bank stages see the same skew as
+register-to-register paths. Its buffers are LVT cells from BUFx2 to BUFx24,
+sized by the tree builder. The estimate of the clock wires uses M5, whose
+resistance the tree's long wires see, and the upper half of the tree's
+levels are routed at double spacing (36 nets in run 13).
+
+Each clock gate (``ICGx1``) stands beside the registers that it gates, and
+the builder balances the gated branches against the free ones. There are
+228 gates, 30 in the ERAT, 34 in the SLB, 36 in each bank and 20 in the
+other units. The ``aclk`` root is delayed by a chain of BUFx4 cells to match
+the ``clk`` insertion at the registers that exchange data with the AXI
+domain (9 cells in run 13).
+
+The budget of the ``clk`` tree is given below. The flow stops at the clock
+tree stage when the estimate passes it, and sign-off measures it again.
+
+=====================================  ==========  ======================  =====================
+Figure                                 Budget      Clock tree stage, est.  Sign-off run 13
+=====================================  ==========  ======================  =====================
+Mean insertion at the registers, SS    320 ps      280.0 ps                279.0 ps
+Spread of arrivals, registers and      45 ps       27.3 ps                 39.4 ps (clock skew)
+macros, SS
+Macro clock pin from the register      30 ps       +11.2 ps                —
+mean, SS
+=====================================  ==========  ======================  =====================
+
+The tree builder's own buffers and clusters were kept after they measured
+better than eleven planned variants, with fixed buffer lists, cluster sizes
+and skew limits, in hold buffers, clock power and setup slack. A bound on
+skew takes from the builder the skew that it spends on hold and setup. The
+insertion at TT and FF was 208.0 and 168.1 ps in run 13.
 
 8.10 Scan and clock gating
 --------------------------
@@ -1005,7 +1040,13 @@ All flip-flops are scan flip-flops, in 16 chains. Chains 0 to 14 hold the
 ``clk`` domain, balanced within 10% and ordered by placement, and chain 15
 holds the ``aclk`` domain, so no chain crosses a clock domain. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the chains are
-stitched after the first global placement. Clock gates are
+stitched after the first global placement. The flip-flops behind one clock
+gate follow each other in a chain, the groups ordered by their centres and
+each group's flip-flops by place. A shift path then runs between branches
+of the clock tree only where one group ends. Ordered by place alone, the
+chains crossed between gated branches, which reach their flip-flops up to
+36 ps apart at the fast corner, and the routed block took 11,993 hold
+buffers (sign-off run 10), against 2,068 in run 13. Clock gates are
 ``mmu_clock_gate`` instances with ``scan_en`` on their test enable. They
 gate each ERAT entry, each SLB entry, each row of valid bits and the payload
 registers of each stage, while valid and control bits stay ungated. A gate's

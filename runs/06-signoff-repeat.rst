@@ -2,9 +2,9 @@
 .. 06-signoff-repeat.rst  Whole sign-off repeated on a new build host
 .. ------------------------------------------------------------------
 
-=========================================
+==========================================
 Run 10: sign-off repeated from a new clone
-=========================================
+==========================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 2e87b67 with an empty build folder, on a newly installed build host with

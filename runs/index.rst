@@ -27,12 +27,19 @@ last column.
 8   IR, grid, DRC       6ec014e      +77.7³     0        +7.0³      0         0        10,719³      ``04-power-grid.rst``
 9   sign-off            6ec014e      +94.2      0        +5.8       0         0        10,727       ``05-signoff.rst``
 10  sign-off            2e87b67      +94.2      0        +5.8       0         0        10,727       ``06-signoff-repeat.rst``
+11  ECO and GDS         b279070¹     +127.7     0        +7.4       0         0        10,686       ``07-pins-grid-clock.rst``
+12  clock tree          b279070¹     +96.3      0        +5.5       —         —        —            ``07-pins-grid-clock.rst``
+13  sign-off            b279070      +143.9     0        +6.6       0         0        9,968        ``07-pins-grid-clock.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
 final form. ² Macro pins without an access point, before routing started.
 ³ Figures of the flow (``make layout``); the sign-off run of grid,
 routing, IR and DRC measured no timing.
+
+Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
+commit b279070, and run 13 is its sign-off in the working folder, which
+failed only the ``record`` check against run 10's figures.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and
