@@ -158,12 +158,19 @@ doc/layout.png: $(FINAL).png
 VIEWS         := $(BUILD)/views
 VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func shift
-MODEL_SDC     := $(VIEWS)/func_model.sdc
 PIN_ORDER     := doc/pin_order.txt
-MODELS        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODELS) \
-                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+# One timing model for each mode and corner, named MODE_CORNER
+MODEL_RUNS    := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+MODELS        := $(foreach run,$(MODEL_RUNS),$(VIEWS)/$(DESIGN)_$(run).lib)
+
+# The kit's extraction rules hold a single RC corner, so the block has
+# one extraction. The slow (maximum RC) and fast (minimum RC) views are
+# two copies of it, not two extracted corners.
+SPEF_CORNERS  := slow fast
+SPEF_VIEWS    := $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODELS) $(SPEF_VIEWS) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
                  $(VIEWS)/pin_order.txt
 
@@ -180,22 +187,26 @@ $(FINAL).spef: $(FINAL).odb ;
 $(VIEWS)/$(DESIGN).lef: $(FINAL).odb flow/views.tcl $(SETTINGS)
 	$(call view_session,VIEW=abstract)
 
-# The models are written from a copy of the functional constraints
-# without input drivers, because a model would count the clock port's
-# driver into every arc
-$(MODEL_SDC): $(FUNC_SDC)
+# The models are written from a copy of each mode's constraints without
+# input drivers, because a model would count the clock port's driver
+# into every arc
+$(VIEWS)/%_model.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(MODEL_SDC)
-	$(call view_session,VIEW=liberty CORNER=$* SDC_FILE=$(MODEL_SDC))
+# $(call model_rule,MODE,CORNER)
+define model_rule
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(VIEWS)/$(1)_model.sdc
+	$$(call view_session,VIEW=liberty MODE=$(1) CORNER=$(2) SDC_FILE=$(VIEWS)/$(1)_model.sdc)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) constraints/%.sdc
 	$(call view_session,VIEW=constraints CORNER=slow SDC_FILE=constraints/$*.sdc)
 
-# One extraction serves every corner
-$(VIEWS)/$(DESIGN)_%.spef: $(FINAL).spef
+# Both parasitics views are the one extraction
+$(SPEF_VIEWS): $(FINAL).spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -218,7 +229,9 @@ pin-order: $(PIN_ORDER)
 check-views: $(VIEWS)/$(DESIGN).lef $(MODELS)
 	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
 	mkdir -p $(VIEWS)/check
-	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl || exit 1; \
+	done
 
 # An abstract with an M7 obstruction across the bands, and a fast model
 # that is the slow one renamed, must each fail
@@ -229,9 +242,9 @@ check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
 	! ABSTRACT_FILE=$(VIEWS)/defect/$(DESIGN).lef DEF_FILE=$(FINAL).def \
 	    $(VIEWER) scripts/check_abstract.tcl > $(VIEWS)/defect/abstract.log 2>&1
 	grep '^FAIL   bands.open' $(VIEWS)/defect/abstract.log
-	cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/defect/
-	sed 's/$(DESIGN)_slow/$(DESIGN)_fast/' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEWS)/defect/$(DESIGN)_fast.lib
-	! MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
+	cp $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func_typ.lib $(VIEWS)/defect/
+	sed 's/$(DESIGN)_func_slow/$(DESIGN)_func_fast/' $(VIEWS)/$(DESIGN)_func_slow.lib > $(VIEWS)/defect/$(DESIGN)_func_fast.lib
+	! MODE=func MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
 	    $(TIMER) scripts/check_timing_models.tcl > $(VIEWS)/defect/models.log 2>&1
 	grep '^FAIL   corners.clock_to_output' $(VIEWS)/defect/models.log
 	@echo "check-views: both defects were found"

@@ -140,7 +140,7 @@ if {$view in {liberty constraints}} {
 }
 
 if {$view eq "liberty"} {
-    write_timing_model -library_name ${design_top}_$::env(CORNER) -cell_name $design_top $view_file
+    write_timing_model -library_name ${design_top}_$::env(MODE)_$::env(CORNER) -cell_name $design_top $view_file
 } elseif {$view eq "constraints"} {
     write_sdc $view_file
 } elseif {$view ne "abstract"} {

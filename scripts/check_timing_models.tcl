@@ -44,10 +44,14 @@ foreach name {MODEL_DIR WORK_DIR} {
         error "$name names no folder"
     }
 }
+if {![info exists ::env(MODE)] || $::env(MODE) ni {func shift}} {
+    error "MODE names neither func nor shift"
+}
+set mode $::env(MODE)
 
 define_corners {*}$corners
 foreach corner $corners {
-    set model $::env(MODEL_DIR)/${design_top}_$corner.lib
+    set model $::env(MODEL_DIR)/${design_top}_${mode}_$corner.lib
     if {![file readable $model]} {
         error "no timing model $model"
     }
@@ -61,7 +65,7 @@ set connections {}
 foreach port $ports {
     lappend connections ".$port\($port\)"
 }
-set bench_file $::env(WORK_DIR)/model_check.v
+set bench_file $::env(WORK_DIR)/model_check_$mode.v
 set bench [open $bench_file w]
 puts $bench "module model_check ([join $ports {, }]);"
 foreach port [concat {clk aclk} [dict keys $inputs]] {
@@ -138,7 +142,7 @@ dict for {port times} $arcs {
     }
 }
 check corners.clock_to_output [expr {[llength $unordered] == 0}] \
-    "[llength $unordered] of [expr {2 * [dict size $arcs]}] arcs not shorter at fast than typ than slow [join $unordered {, }]"
+    "$mode: [llength $unordered] of [expr {2 * [dict size $arcs]}] arcs not shorter at fast than typ than slow [join $unordered {, }]"
 
 } message]} {
     puts "FAIL   check_timing_models          $message"
