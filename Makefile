@@ -226,16 +226,51 @@ views: $(VIEW_FILES)
 
 pin-order: $(PIN_ORDER)
 
-check-views: $(VIEWS)/$(DESIGN).lef $(MODELS)
+# ------------------------------------------------------------------
+# Timing models against the block
+# ------------------------------------------------------------------
+
+SLACK_DIR     := $(VIEWS)/slack
+SLACK_CHECK   := scripts/check_model_slack.tcl
+BLOCK_SLACKS  := $(foreach run,$(MODEL_RUNS),$(SLACK_DIR)/$(run).block)
+
+# The routed block timed at one mode and corner, from the same copy of
+# the constraints as its model. Each run takes about a minute; make -j
+# runs them side by side.
+# $(call block_slack_rule,MODE,CORNER)
+define block_slack_rule
+$(SLACK_DIR)/$(1)_$(2).block: $(FINAL).v $(FINAL).spef $(VIEWS)/$(1)_model.sdc $(SLACK_CHECK) $(SETTINGS)
+	mkdir -p $(SLACK_DIR)
+	ROLE=block MODE=$(1) CORNER=$(2) NETLIST_FILE=$(FINAL).v SPEF_FILE=$(FINAL).spef SDC_FILE=$(VIEWS)/$(1)_model.sdc \
+	    RESULT_FILE=$$@ THREADS=$(THREADS) $(TIMER) $(SLACK_CHECK) > $$@.log 2>&1 || (tail -20 $$@.log; false)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call block_slack_rule,$(mode),$(corner)))))
+
+# A trial top around one model, against the block's figures of its mode
+# and corner. The report holds the table and the PASS and FAIL lines.
+# $(call model_slack,MODE,CORNER,MODEL_DIR,REPORT_FILE)
+model_slack = ROLE=model MODE=$(1) CORNER=$(2) MODEL_DIR=$(3) BLOCK_DIR=$(SLACK_DIR) REPORT_FILE=$(4) \
+    $(TIMER) $(SLACK_CHECK) > $(4).log 2>&1
+
+# Every comparison runs and prints its report before the target fails
+check-views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(BLOCK_SLACKS)
 	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
 	mkdir -p $(VIEWS)/check
 	for mode in $(VIEW_MODES); do \
 	    MODE=$$mode MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl || exit 1; \
 	done
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    report=$(SLACK_DIR)/$${mode}_$${corner}.report; rm -f $$report; \
+	    $(call model_slack,$$mode,$$corner,$(VIEWS),$$report) || status=1; \
+	    cat $$report 2>/dev/null || { echo "FAIL   $$mode $$corner: no report, log $$report.log"; status=1; }; \
+	done; done; exit $$status
 
-# An abstract with an M7 obstruction across the bands, and a fast model
-# that is the slow one renamed, must each fail
-check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
+# An abstract with an M7 obstruction across the bands must fail. So must
+# a fast model that is the slow one renamed, in the corner check and
+# against the block, and typical shift models in which the setup arc of
+# the reset input that binds the interface is 10 ps longer, or that of
+# the other reset input 10 ps shorter.
+check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS) $(BLOCK_SLACKS)
 	mkdir -p $(VIEWS)/defect
 	sed '/^    LAYER M7 ;$$/a\     RECT  0.000 100.000 300.000 100.500 ;' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/$(DESIGN).lef
@@ -247,7 +282,24 @@ check-views-defects: $(VIEWS)/$(DESIGN).lef $(MODELS)
 	! MODE=func MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
 	    $(TIMER) scripts/check_timing_models.tcl > $(VIEWS)/defect/models.log 2>&1
 	grep '^FAIL   corners.clock_to_output' $(VIEWS)/defect/models.log
-	@echo "check-views: both defects were found"
+	rm -f $(VIEWS)/defect/func_fast.report
+	! $(call model_slack,func,fast,$(VIEWS)/defect,$(VIEWS)/defect/func_fast.report)
+	grep '^FAIL   func_fast\.' $(VIEWS)/defect/func_fast.report
+	$(call model_slack,shift,typ,$(VIEWS),$(VIEWS)/defect/shift_typ_good.report)
+	sed -n 's/^PASS   shift_typ\.reset\.input_setup .*  \([^,]*\), .*$$/\1/p' \
+	    $(VIEWS)/defect/shift_typ_good.report > $(VIEWS)/defect/reset_binding.txt
+	grep -qx 'rst_n\|aresetn' $(VIEWS)/defect/reset_binding.txt
+	$(PYTHON) scripts/bad_model.py --pin $$(cat $(VIEWS)/defect/reset_binding.txt) --timing-type setup_rising --add 10 \
+	    $(VIEWS)/$(DESIGN)_shift_typ.lib $(VIEWS)/defect/$(DESIGN)_shift_typ.lib
+	rm -f $(VIEWS)/defect/shift_typ.report
+	! $(call model_slack,shift,typ,$(VIEWS)/defect,$(VIEWS)/defect/shift_typ.report)
+	grep '^FAIL   shift_typ\.reset\.input_setup ' $(VIEWS)/defect/shift_typ.report
+	$(PYTHON) scripts/bad_model.py --pin $$(grep -qx rst_n $(VIEWS)/defect/reset_binding.txt && echo aresetn || echo rst_n) \
+	    --timing-type setup_rising --add -10 $(VIEWS)/$(DESIGN)_shift_typ.lib $(VIEWS)/defect/$(DESIGN)_shift_typ.lib
+	rm -f $(VIEWS)/defect/shift_typ.report
+	! $(call model_slack,shift,typ,$(VIEWS)/defect,$(VIEWS)/defect/shift_typ.report)
+	grep '^FAIL   shift_typ\.reset\.ports ' $(VIEWS)/defect/shift_typ.report
+	@echo "check-views: all five defects were found"
 
 # ------------------------------------------------------------------
 # Checks
