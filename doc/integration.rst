@@ -219,52 +219,89 @@ short logic after their registers.
 ================
 
 ``make views`` writes the hand-off views from the final database of
-``make layout`` into ``build/views``. On the current layout this took 17 s
-with six jobs in parallel (``make -j6 views``) and 39 s with one. Each timing model and each set of
+``make layout`` into ``build/views``. Each timing model and each set of
 constraints is written in a session of its own, with the Liberty of one
-corner loaded. The models are written from a copy of the functional
-constraints without the ``set_driving_cell`` lines, which the build makes
-at run time, because a model would otherwise count the clock pin's driver
-into every arc. The files are listed below.
+corner loaded. The models of each mode are written from a copy of that
+mode's constraints without the ``set_driving_cell`` lines, which the
+build makes at run time, because a model would otherwise count the clock
+pin's driver into every arc. The files are listed below.
 
-==============================  =====================================================================
-File                            View
-==============================  =====================================================================
-``capuchin_mmu.gds``            layout, merged with the cells' layouts
-``capuchin_mmu.lef``            abstract with the pins on their layers, the supply straps on M9 and
-                                the obstructions of section 3
-``capuchin_mmu.v``              netlist of the routed block
-``capuchin_mmu_slow.lib``       timing model of the ports in the ``func`` mode, SS, 0.63 V, 100 °C
-``capuchin_mmu_typ.lib``        the same at TT, 0.70 V, 25 °C
-``capuchin_mmu_fast.lib``       the same at FF, 0.77 V, 0 °C
-``capuchin_mmu_CORNER.spef``    parasitics of the routed block, one file for each corner (``slow``,
-                                ``typ``, ``fast``)
-``capuchin_mmu_MODE.sdc``       constraints of each mode (``func``, ``shift``), with the reference
-                                registers of the port budgets written out, in ps and fF
-``pin_order.txt``               the pin order of section 2
-==============================  =====================================================================
+==================================  =====================================================================
+File                                View
+==================================  =====================================================================
+``capuchin_mmu.gds``                layout, merged with the cells' layouts
+``capuchin_mmu.lef``                abstract with the pins on their layers, the supply straps on M9 and
+                                    the obstructions of section 3
+``capuchin_mmu.v``                  netlist of the routed block
+``capuchin_mmu_func_slow.lib``      timing model of the ports in the ``func`` mode, SS, 0.63 V, 100 °C
+``capuchin_mmu_func_typ.lib``       the same at TT, 0.70 V, 25 °C
+``capuchin_mmu_func_fast.lib``      the same at FF, 0.77 V, 0 °C
+``capuchin_mmu_shift_CORNER.lib``   the same three in the ``shift`` mode
+``capuchin_mmu_slow.spef``          parasitics of the routed block for the maximum RC corner
+``capuchin_mmu_fast.spef``          the same file for the minimum RC corner
+``capuchin_mmu_MODE.sdc``           constraints of each mode (``func``, ``shift``), with the reference
+                                    registers of the port budgets written out, in ps and fF
+``pin_order.txt``                   the pin order of section 2
+==================================  =====================================================================
 
-A model's arcs count from the clock at the block's pin and include the
-insertion delay. With ideal clocks the timer takes that delay off again, so
-a top must time the block with propagated clocks. Its setup and hold checks include the block's
-derates (5%, and 10% on the macros). The macros have a typical view only,
-which every corner uses, and the extraction has one set of rules, so the
-three SPEF files hold the same parasitics. Figures that rest on the
-macros' view are estimates.
+The library in each model file has the file's name, so a top can load a
+mode's three corners side by side. A model's arcs count from the clock at
+the block's pin and include the insertion delay. With ideal clocks the
+timer takes that delay off again, so a top must time the block with
+propagated clocks. Its setup and hold checks include the block's derates
+(5%, and 10% on the macros), while its clock-to-output arcs do not, so a
+top applies its own cell derate to them. The port budgets of section 7
+count from a reference register, so a top that times the model moves each
+input delay later, and each output delay earlier, by that register's
+clock arrival. The macros have a typical view only, which every corner
+uses. Figures that rest on the macros' view are estimates.
+
+The kit's extraction rules hold a single RC corner, so the block has one
+extraction. The two SPEF files are copies of it under the names of the
+slow and fast corners, and do not differ by any RC corner.
 
 ``make check-views`` reads the abstract back in OpenROAD and checks its
 outline, its pins against the final DEF, the obstructions of every metal
-layer and the bands. It then reads the three models in OpenSTA, reports
-setup, hold and clock-to-output arcs of sampled ports at each corner, and
-checks that every clock-to-output is shorter at FF than at TT and shorter
-at TT than at SS. ``make check-views-defects`` gives the checks an
-abstract with an M7 obstruction across the bands and a fast model that is
-the slow one renamed, and passes only when both fail.
+layer and the bands. It then reads the three models of each mode in
+OpenSTA, reports setup, hold and clock-to-output arcs of sampled ports at
+each corner, and checks that every clock-to-output is shorter at FF than
+at TT and shorter at TT than at SS.
+
+Last, each model is checked against the block it stands for, at each mode
+and corner. OpenSTA times the routed netlist with its SPEF and the same
+copy of the constraints as the model, and then a top that holds only the
+model, with the same port budgets. Both runs leave the ports undriven.
+For each interface (``ls0_``, ``ls1_``, ``mnt_``, ``wk_``, ``axi_``,
+``scan_`` and the two resets) the worst input and output setup and hold
+slacks of the two runs must agree within 5 ps. Each port is also compared
+on its own, and fails where it is timed in one run only or where the
+model shows more than 5 ps more slack than the block. The run of the
+block takes about a minute at each mode and corner, and ``make -j`` runs
+them side by side.
+
+In the ``shift`` mode every clock gate's test enable is held at 1.
+OpenSTA then disables the gate's one arc that passes the rising clock
+edge, because a conditioned falling arc applies, and clocks the gated
+registers on the falling edge. The run of the block therefore leaves the
+test enables of those gates free. The router's timer, which writes the
+models, passes both edges.
+
+``make check-views-defects`` gives the checks an abstract with an M7
+obstruction across the bands, a fast model that is the slow one renamed,
+and typical ``shift`` models in which the setup arc of the binding reset
+input is 10 ps longer or that of the other reset input 10 ps shorter. It
+passes only when each of them fails.
 
 9 Open items
 ============
 
 The block is signed off by run 9, and the views of this section were
 written from the signed-off database in the same run. No top has read
-them yet. Only the ``func`` mode has a timing
-model.
+them yet.
+
+On a few single ports the models are more pessimistic than OpenSTA's
+timing of the block by more than 5 ps, because the router's timer, which
+wrote them, gives some cell arcs a longer delay (an AO32x1 on the
+``axi_arvalid`` hold path and an OA332x1 on the ``wk_rsp_id[1]`` setup
+path). These ports do not bind their interfaces, and ``make check-views``
+reports them without failing.

@@ -55,7 +55,7 @@ the full RTL; the self-checking testbench with its reference model (11
 runs, about 13 s in the sign-off simulator); coverage and mutation checks;
 the flow from synthesis through placement, clock trees, routing, ECO and
 GDS; the hand-off views (`make views`: abstract with the M7 bands open,
-timing models at three corners, netlist, SPEF, SDC) and the pin order
+timing models of both modes at three corners, netlist, SPEF, SDC) and the pin order
 (`doc/pin_order.txt`).
 
 Open: nothing is pending for sign-off (`signoff/pending` does not exist).
