@@ -155,10 +155,12 @@ proc port_slacks {ports} {
 # The block
 # ------------------------------------------------------------------
 
-# {name direction} of each port bit, each in exactly one interface
+# {name direction} of each port bit, each in exactly one interface,
+# and no interface without ports
 proc block_ports {} {
     global interfaces clock_ports
     set ports {}
+    set owned {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
         if {$name in $clock_ports} {
@@ -169,6 +171,7 @@ proc block_ports {} {
             foreach pattern $patterns {
                 if {[string match $pattern $name]} {
                     incr owners
+                    dict incr owned $interface
                     break
                 }
             }
@@ -177,6 +180,11 @@ proc block_ports {} {
             error "port $name lies in $owners interfaces"
         }
         lappend ports [list $name [get_property $port direction]]
+    }
+    foreach {interface patterns} $interfaces {
+        if {![dict exists $owned $interface]} {
+            error "no port in the interface $interface"
+        }
     }
     return $ports
 }
