@@ -158,12 +158,19 @@ doc/layout.png: $(FINAL).png
 VIEWS         := $(BUILD)/views
 VIEW_CORNERS  := slow typ fast
 VIEW_MODES    := func shift
-MODEL_SDC     := $(VIEWS)/func_model.sdc
 PIN_ORDER     := doc/pin_order.txt
-MODELS        := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODELS) \
-                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+# One timing model for each mode and corner, named MODE_CORNER
+MODEL_RUNS    := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+MODELS        := $(foreach run,$(MODEL_RUNS),$(VIEWS)/$(DESIGN)_$(run).lib)
+
+# The kit's extraction rules hold a single RC corner, so the block has
+# one extraction. The slow (maximum RC) and fast (minimum RC) views are
+# two copies of it, not two extracted corners.
+SPEF_CORNERS  := slow fast
+SPEF_VIEWS    := $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODELS) $(SPEF_VIEWS) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
                  $(VIEWS)/pin_order.txt
 
@@ -180,22 +187,26 @@ $(FINAL).spef: $(FINAL).odb ;
 $(VIEWS)/$(DESIGN).lef: $(FINAL).odb flow/views.tcl $(SETTINGS)
 	$(call view_session,VIEW=abstract)
 
-# The models are written from a copy of the functional constraints
-# without input drivers, because a model would count the clock port's
-# driver into every arc
-$(MODEL_SDC): $(FUNC_SDC)
+# The models are written from a copy of each mode's constraints without
+# input drivers, because a model would count the clock port's driver
+# into every arc
+$(VIEWS)/%_model.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(MODEL_SDC)
-	$(call view_session,VIEW=liberty CORNER=$* SDC_FILE=$(MODEL_SDC))
+# $(call model_rule,MODE,CORNER)
+define model_rule
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(VIEWS)/$(1)_model.sdc
+	$$(call view_session,VIEW=liberty MODE=$(1) CORNER=$(2) SDC_FILE=$(VIEWS)/$(1)_model.sdc)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) constraints/%.sdc
 	$(call view_session,VIEW=constraints CORNER=slow SDC_FILE=constraints/$*.sdc)
 
-# One extraction serves every corner
-$(VIEWS)/$(DESIGN)_%.spef: $(FINAL).spef
+# Both parasitics views are the one extraction
+$(SPEF_VIEWS): $(FINAL).spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -215,6 +226,32 @@ views: $(VIEW_FILES)
 
 pin-order: $(PIN_ORDER)
 
+# ------------------------------------------------------------------
+# Timing models against the block
+# ------------------------------------------------------------------
+
+SLACK_DIR     := $(VIEWS)/slack
+SLACK_CHECK   := scripts/check_model_slack.tcl
+BLOCK_SLACKS  := $(foreach run,$(MODEL_RUNS),$(SLACK_DIR)/$(run).block)
+
+# The routed block timed at one mode and corner, from the same copy of
+# the constraints as its model. Each run takes about a minute; make -j
+# runs them side by side.
+# $(call block_slack_rule,MODE,CORNER)
+define block_slack_rule
+$(SLACK_DIR)/$(1)_$(2).block: $(FINAL).v $(FINAL).spef $(VIEWS)/$(1)_model.sdc $(SLACK_CHECK) $(SETTINGS)
+	mkdir -p $(SLACK_DIR)
+	ROLE=block MODE=$(1) CORNER=$(2) NETLIST_FILE=$(FINAL).v SPEF_FILE=$(FINAL).spef SDC_FILE=$(VIEWS)/$(1)_model.sdc \
+	    RESULT_FILE=$$@ THREADS=$(THREADS) $(TIMER) $(SLACK_CHECK) > $$@.log 2>&1 || (tail -20 $$@.log; false)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call block_slack_rule,$(mode),$(corner)))))
+
+# A trial top around one model, against the block's figures of its mode
+# and corner. The report holds the table and the PASS and FAIL lines.
+# $(call model_slack,MODE,CORNER,MODEL_DIR,REPORT_FILE)
+model_slack = ROLE=model MODE=$(1) CORNER=$(2) MODEL_DIR=$(3) BLOCK_DIR=$(SLACK_DIR) REPORT_FILE=$(4) \
+    $(TIMER) $(SLACK_CHECK) > $(4).log 2>&1
+
 # The abstract routed in a trial top: $(call trial_top,ABSTRACT,FOLDER)
 trial_top  = ABSTRACT_FILE=$(1) DEF_FILE=$(FINAL).def WORK_DIR=$(2) THREADS=$(THREADS) \
              $(LAYOUT) scripts/trial_top.tcl > $(2)/trial_top.log 2>&1
@@ -224,19 +261,30 @@ trial_top  = ABSTRACT_FILE=$(1) DEF_FILE=$(FINAL).def WORK_DIR=$(2) THREADS=$(TH
 check_pins = $(STREAM) -rd lef_file=$(1) -rd def_file=$(FINAL).def -rd gds_file=$(VIEWS)/$(DESIGN).gds \
              -rd pin_order_file=$(PIN_ORDER) -rd tech_file=$(STREAM_TECH) -r scripts/check_pins.py
 
-# The committed pin order is checked as it stands, not made anew
-check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
+# The committed pin order is checked as it stands, not made anew. Every
+# model comparison runs and prints its report before the target fails.
+check-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS) $(BLOCK_SLACKS)
 	ABSTRACT_FILE=$(VIEWS)/$(DESIGN).lef DEF_FILE=$(FINAL).def $(VIEWER) scripts/check_abstract.tcl
 	$(call check_pins,$(VIEWS)/$(DESIGN).lef)
 	mkdir -p $(VIEWS)/check $(VIEWS)/trial
-	MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$mode MODEL_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/check $(TIMER) scripts/check_timing_models.tcl || exit 1; \
+	done
 	$(call trial_top,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/trial) || (tail -20 $(VIEWS)/trial/trial_top.log; false)
 	sed -n '/^abstract /,$$p' $(VIEWS)/trial/trial_top.log
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    report=$(SLACK_DIR)/$${mode}_$${corner}.report; rm -f $$report; \
+	    $(call model_slack,$$mode,$$corner,$(VIEWS),$$report) || status=1; \
+	    cat $$report 2>/dev/null || { echo "FAIL   $$mode $$corner: no report, log $$report.log"; status=1; }; \
+	done; done; exit $$status
 
-# An abstract with an M7 obstruction across the bands, a fast model
-# that is the slow one renamed, an abstract without its M7 obstruction
-# and one with a pin moved must each fail
-check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
+# An abstract with an M7 obstruction across the bands must fail the
+# abstract check and the trial top. So must a fast model that is the
+# slow one renamed, in the corner check and against the block, typical
+# shift models in which the setup arc of the reset input that binds the
+# interface is 10 ps longer or that of the other one 10 ps shorter, an
+# abstract without its M7 obstruction, and one with a pin moved.
+check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS) $(BLOCK_SLACKS)
 	mkdir -p $(VIEWS)/defect/trial_band $(VIEWS)/defect/trial_open
 	sed '/^    LAYER M7 ;$$/a\     RECT  0.000 100.000 300.000 100.500 ;' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/$(DESIGN).lef
@@ -245,11 +293,28 @@ check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
 	grep '^FAIL   bands.open' $(VIEWS)/defect/abstract.log
 	! $(call trial_top,$(VIEWS)/defect/$(DESIGN).lef,$(VIEWS)/defect/trial_band)
 	grep '^FAIL   bands.crossing' $(VIEWS)/defect/trial_band/trial_top.log
-	cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typ.lib $(VIEWS)/defect/
-	sed 's/$(DESIGN)_slow/$(DESIGN)_fast/' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEWS)/defect/$(DESIGN)_fast.lib
-	! MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
+	cp $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func_typ.lib $(VIEWS)/defect/
+	sed 's/$(DESIGN)_func_slow/$(DESIGN)_func_fast/' $(VIEWS)/$(DESIGN)_func_slow.lib > $(VIEWS)/defect/$(DESIGN)_func_fast.lib
+	! MODE=func MODEL_DIR=$(VIEWS)/defect WORK_DIR=$(VIEWS)/defect \
 	    $(TIMER) scripts/check_timing_models.tcl > $(VIEWS)/defect/models.log 2>&1
 	grep '^FAIL   corners.clock_to_output' $(VIEWS)/defect/models.log
+	rm -f $(VIEWS)/defect/func_fast.report
+	! $(call model_slack,func,fast,$(VIEWS)/defect,$(VIEWS)/defect/func_fast.report)
+	grep '^FAIL   func_fast\.' $(VIEWS)/defect/func_fast.report
+	$(call model_slack,shift,typ,$(VIEWS),$(VIEWS)/defect/shift_typ_good.report)
+	sed -n 's/^PASS   shift_typ\.reset\.input_setup .*  \([^,]*\), .*$$/\1/p' \
+	    $(VIEWS)/defect/shift_typ_good.report > $(VIEWS)/defect/reset_binding.txt
+	grep -qx 'rst_n\|aresetn' $(VIEWS)/defect/reset_binding.txt
+	$(PYTHON) scripts/bad_model.py --pin $$(cat $(VIEWS)/defect/reset_binding.txt) --timing-type setup_rising --add 10 \
+	    $(VIEWS)/$(DESIGN)_shift_typ.lib $(VIEWS)/defect/$(DESIGN)_shift_typ.lib
+	rm -f $(VIEWS)/defect/shift_typ.report
+	! $(call model_slack,shift,typ,$(VIEWS)/defect,$(VIEWS)/defect/shift_typ.report)
+	grep '^FAIL   shift_typ\.reset\.input_setup ' $(VIEWS)/defect/shift_typ.report
+	$(PYTHON) scripts/bad_model.py --pin $$(grep -qx rst_n $(VIEWS)/defect/reset_binding.txt && echo aresetn || echo rst_n) \
+	    --timing-type setup_rising --add -10 $(VIEWS)/$(DESIGN)_shift_typ.lib $(VIEWS)/defect/$(DESIGN)_shift_typ.lib
+	rm -f $(VIEWS)/defect/shift_typ.report
+	! $(call model_slack,shift,typ,$(VIEWS)/defect,$(VIEWS)/defect/shift_typ.report)
+	grep '^FAIL   shift_typ\.reset\.ports ' $(VIEWS)/defect/shift_typ.report
 	sed '/^    LAYER M7 ;$$/,/^    LAYER /{/^    LAYER M7 ;$$/d;/^     RECT /d}' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/defect/open.lef
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/defect/open.lef
 	! $(call trial_top,$(VIEWS)/defect/open.lef,$(VIEWS)/defect/trial_open)
@@ -260,7 +325,7 @@ check-views-defects: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(MODELS)
 	! $(call check_pins,$(VIEWS)/defect/moved.lef) > $(VIEWS)/defect/pins.log 2>&1
 	grep '^FAIL   lef_def.shapes' $(VIEWS)/defect/pins.log
 	grep '^FAIL   pin_order.ports' $(VIEWS)/defect/pins.log
-	@echo "check-views: all four defects were found"
+	@echo "check-views: all seven defects were found"
 
 # ------------------------------------------------------------------
 # Checks

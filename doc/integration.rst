@@ -385,69 +385,83 @@ a shift the block needs a power-on reset before functional use.
 10 Hand-off views
 =================
 
-``make views`` writes the hand-off views from the final database of ``make
-layout`` into ``build/views``. Each timing model and each set of constraints
-is written by a tool run of its own, with the Liberty of one corner loaded.
-The views, how each is built and what checked it in run 10 are listed below.
+``make views`` writes the hand-off views from the final database of
+``make layout`` into ``build/views``. Each timing model and each set of
+constraints is written in a session of its own, with the Liberty of one
+corner loaded. The models of each mode are written from a copy of that
+mode's constraints without the ``set_driving_cell`` lines, which the
+build makes at run time, because a model would otherwise count the clock
+pin's driver into every arc. The files are listed below.
 
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| File                           | Built by                                     | Checked by, in run 10                      |
-+================================+==============================================+============================================+
-| ``capuchin_mmu.gds``           | Final DEF merged with the cells' layouts.    | DRC deck of the sign-off command on 131 of |
-|                                | The macros are abstracts without layout and  | the die's 651 windows, and its LVS, which  |
-|                                | stay empty cells.                            | traces the metal to the cells' pins,       |
-|                                |                                              | passed.                                    |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``capuchin_mmu.lef``           | The router's abstract with every used layer  | ``make check-views`` (outline, class, pins |
-|                                | obstructed, then the M7 obstruction replaced | against the final DEF, supply layer,       |
-|                                | by the five rectangles outside the bands.    | obstruction of each layer, open bands)     |
-|                                | Pins on their layers, supplies on M9.        | passed.                                    |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``capuchin_mmu.v``             | Copy of the routed netlist.                  | Equivalence with the synthesized netlist   |
-|                                |                                              | and the RTL, all 11 testbench runs on it,  |
-|                                |                                              | the scan shift and the four-state reset    |
-|                                |                                              | simulations passed.                        |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``capuchin_mmu_slow.lib``,     | Timing model of the ports in ``func`` at     | ``make check-views`` read 10 arcs at each  |
-| ``_typ.lib``, ``_fast.lib``    | each corner, from the functional constraints | corner, and every clock-to-output is       |
-|                                | without the ``set_driving_cell`` lines, with | shorter at FF than at TT and at TT than at |
-|                                | propagated clocks. The arcs include the      | SS.                                        |
-|                                | clock insertion delay.                       |                                            |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``capuchin_mmu_slow.spef``,    | One extraction of the routed block, copied   | Not checked as a file. The sign-off        |
-| ``_typ.spef``, ``_fast.spef``  | for each corner, so the three files are      | command extracts its own parasitics, on    |
-|                                | equal.                                       | which the setup slack of a pipeline stage  |
-|                                |                                              | reads from 1.0 ps less to 22.1 ps more     |
-|                                |                                              | (specification, section 8.7).              |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``capuchin_mmu_func.sdc``,     | Constraints of each mode, written with the   | Not read back.                             |
-| ``_shift.sdc``                 | reference registers of the port budgets, in  |                                            |
-|                                | ps and fF.                                   |                                            |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
-| ``pin_order.txt``              | Written from the final DEF (section 3).      | Written from the same DEF that the         |
-|                                |                                              | abstract check compares.                   |
-+--------------------------------+----------------------------------------------+--------------------------------------------+
+==================================  =====================================================================
+File                                View
+==================================  =====================================================================
+``capuchin_mmu.gds``                layout, merged with the cells' layouts
+``capuchin_mmu.lef``                abstract with the pins on their layers, the supply straps on M9 and
+                                    the obstructions of section 3
+``capuchin_mmu.v``                  netlist of the routed block
+``capuchin_mmu_func_slow.lib``      timing model of the ports in the ``func`` mode, SS, 0.63 V, 100 °C
+``capuchin_mmu_func_typ.lib``       the same at TT, 0.70 V, 25 °C
+``capuchin_mmu_func_fast.lib``      the same at FF, 0.77 V, 0 °C
+``capuchin_mmu_shift_CORNER.lib``   the same three in the ``shift`` mode
+``capuchin_mmu_slow.spef``          parasitics of the routed block for the maximum RC corner
+``capuchin_mmu_fast.spef``          the same file for the minimum RC corner
+``capuchin_mmu_MODE.sdc``           constraints of each mode (``func``, ``shift``), with the reference
+                                    registers of the port budgets written out, in ps and fF
+``pin_order.txt``                   the pin order of section 2
+==================================  =====================================================================
 
-A model's arcs count from the clock at the block's pin and include the
-insertion delay. With ideal clocks the timer takes that delay off again, so
-a top must time the block with propagated clocks. The setup and hold checks
-of the models include the block's derates (5%, and 10% on the macros). The
-macros have a typical view only, which every corner uses, so figures that
-rest on it are estimates.
+The library in each model file has the file's name, so a top can load a
+mode's three corners side by side. A model's arcs count from the clock at
+the block's pin and include the insertion delay. With ideal clocks the
+timer takes that delay off again, so a top must time the block with
+propagated clocks. Its setup and hold checks include the block's derates
+(5%, and 10% on the macros), while its clock-to-output arcs do not, so a
+top applies its own cell derate to them. The port budgets of section 7
+count from a reference register, so a top that times the model moves each
+input delay later, and each output delay earlier, by that register's
+clock arrival. The macros have a typical view only, which every corner
+uses. Figures that rest on the macros' view are estimates.
+
+The kit's extraction rules hold a single RC corner, so the block has one
+extraction. The two SPEF files are copies of it under the names of the
+slow and fast corners, and do not differ by any RC corner.
 
 ``make check-views`` reads the abstract back in OpenROAD and checks its
 outline, its pins against the final DEF, the obstructions of every metal
 layer and the bands. It compares the abstract's pins with those of the
 final DEF, of the GDS (pin shapes on datatype 251 and labels on datatype 2
 of each metal) and of the committed pin order file, in name, layer, shape
-and direction. It then reads the three models in OpenSTA, reports setup,
-hold and clock-to-output arcs of sampled ports at each corner, and checks
-that every clock-to-output is shorter at FF than at TT and shorter at TT
-than at SS. Last, it routes the trial top of section 4.
+and direction, and routes the trial top of section 4. It then reads the three models of each mode in
+OpenSTA, reports setup, hold and clock-to-output arcs of sampled ports at
+each corner, and checks that every clock-to-output is shorter at FF than
+at TT and shorter at TT than at SS.
+
+Last, each model is checked against the block it stands for, at each mode
+and corner. OpenSTA times the routed netlist with its SPEF and the same
+copy of the constraints as the model, and then a top that holds only the
+model, with the same port budgets. Both runs leave the ports undriven.
+For each interface (``ls0_``, ``ls1_``, ``mnt_``, ``wk_``, ``axi_``,
+``scan_`` and the two resets) the worst input and output setup and hold
+slacks of the two runs must agree within 5 ps. Each port is also compared
+on its own, and fails where it is timed in one run only or where the
+model shows more than 5 ps more slack than the block. The run of the
+block takes about a minute at each mode and corner, and ``make -j`` runs
+them side by side.
+
+In the ``shift`` mode every clock gate's test enable is held at 1.
+OpenSTA then disables the gate's one arc that passes the rising clock
+edge, because a conditioned falling arc applies, and clocks the gated
+registers on the falling edge. The run of the block therefore leaves the
+test enables of those gates free. The router's timer, which writes the
+models, passes both edges.
+
 ``make check-views-defects`` gives the checks an abstract with an M7
 obstruction across the bands, a fast model that is the slow one renamed,
-an abstract without its M7 obstruction and an abstract with one pin moved,
-and passes only when each fails.
+typical ``shift`` models in which the setup arc of the binding reset input
+is 10 ps longer or that of the other reset input 10 ps shorter, an
+abstract without its M7 obstruction and an abstract with one pin moved. It
+passes only when each of them fails.
 
 11 Not checked
 ==============
@@ -458,7 +472,6 @@ The items below were not checked in run 10.
   routed to the abstract.
 * Orientations other than R0, and the abstract without a ``SYMMETRY``
   statement.
-* A timing model of the ``shift`` mode, which does not exist.
 * The hand-off SPEF and SDC files themselves.
 * The macros' timing at SS and FF and their layouts. Their views are
   typical only, and DRC and LVS take them as black boxes.
@@ -468,3 +481,10 @@ The items below were not checked in run 10.
 * Dynamic IR drop and electromigration, for which the kit gives no current
   limits, and the drop of the chip's grid.
 * The density of the bank logic in the placed block.
+
+On a few single ports the models are more pessimistic than OpenSTA's
+timing of the block by more than 5 ps, because the router's timer, which
+wrote them, gives some cell arcs a longer delay (an AO32x1 on the
+``axi_arvalid`` hold path and an OA332x1 on the ``wk_rsp_id[1]`` setup
+path). These ports do not bind their interfaces, and ``make check-views``
+reports them without failing.
