@@ -782,12 +782,16 @@ end. The placed positions are listed in ``doc/pin_order.txt``, which
 ---------------------
 
 The core reserves one third of the M7 tracks for buses that cross the block.
-They are four vertical bands, each one twelfth of the die width (24.79 µm),
+They are four vertical bands, each one twelfth of the die width (25.218 µm),
 centred on the four bank channels. The power via stacks from M6 to M8 then
 land outside them, over the macros and the central column. Routing blockages
 keep the block's wires and vias out of the bands, and the abstract has no M7
 obstruction there. The floorplan script places the bands from the die width
-and the channel positions (section 8.2).
+and the channel positions (section 8.2). The blockages, and so the
+abstract's openings, reach 0.088 µm past each band edge. That is the
+0.072 µm spacing that M7 asks from wide metal such as an obstruction, and
+half a wire, so a bus on any track whose centre lies in a band keeps its
+spacing to the abstract, and every track of the band can carry one.
 
 8.5 Power grid
 --------------

@@ -142,7 +142,8 @@ set reserved_bands {}
 foreach x $bank_x {
     set centre [expr {$x + $macro_width + $bank_channel / 2}]
     set band [list [expr {$centre - $band_width / 2}] 0 [expr {$centre + $band_width / 2}] $die_uy]
-    create_obstruction -region $band -layer $reserved_layer
+    create_obstruction -layer $reserved_layer -region [list \
+        [expr {[lindex $band 0] - $band_clearance}] 0 [expr {[lindex $band 2] + $band_clearance}] $die_uy]
     lappend reserved_bands $band
 }
 

@@ -86,6 +86,12 @@ set clock_layers        M4-M7
 set reserved_layer      M7
 set reserved_share      [expr {1.0 / 12}]
 
+# The block's keep-out on the reserved layer, and so the abstract's
+# opening, reach this far past each band: the spacing that M7 asks from
+# wide metal and half a wire. A bus on any track whose centre lies in a
+# band then keeps that spacing to the abstract's obstruction.
+set band_clearance      0.088
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------

@@ -364,7 +364,7 @@ check macros.keep_out [expr {[llength $macro_boxes] > 0 && $intruders == 0}] \
 # Reserved bands and routing layers
 # ------------------------------------------------------------------
 
-set band_width [expr {($die_ux - $die_lx) * $reserved_share}]
+set band_width [expr {($die_ux - $die_lx) * $reserved_share + 2 * $band_clearance}]
 set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -387,7 +387,8 @@ foreach band $bands {
     }
 }
 check bands.blockages [expr {[llength $bands] == 4 && [llength $channel_centres] == 4 && [llength $wrong] == 0}] \
-    [format "%d %s bands of %.2f um; %d off their channel" [llength $bands] $reserved_layer $band_width [llength $wrong]]
+    [format "%d %s keep-outs of %.3f um, the bands and their clearance; %d off their channel" \
+         [llength $bands] $reserved_layer $band_width [llength $wrong]]
 
 # Supply wires on the reserved layer and vias that land on it
 proc reserved_layer_shape {wire} {
