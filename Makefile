@@ -395,12 +395,19 @@ model:
 # on the routed netlist. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Every own check runs, each in turn, and the target fails at the end
+# when one of them failed
+OWN_CHECKS := check-placed check-floorplan check-views scan-shift reset-check
+
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-placed check-floorplan check-views
-	$(MAKE) scan-shift reset-check CHECK_NETLIST=$(FINAL).v
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
 .PHONY: walk-ids walk-id-defect
