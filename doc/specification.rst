@@ -53,8 +53,9 @@ Translation array     4,096 entries in 4 banks of 256 sets and 4 ways
 Latency               ERAT hit 3 cycles, array hit 7 cycles, bounds 3 and 9
 Partition sweep       about 262 cycles, bound 600
 Macros                16 ``fakeram_256x128`` and 4 ``fakeregfile_32x46``
-Standard cells        about 50,000 (planned)
-Outline               297.5 x 198.3 µm (estimate, section 8.1)
+Standard cells        50,312 at synthesis, about 50,000 planned
+Outline               die 302.616 x 203.310 µm, core 298.296 x 198.990 µm, frozen
+                      (section 8.1)
 ====================  ==============================================================
 
 2 Clocks, resets and modes
@@ -704,17 +705,17 @@ The macro pins are on one short side of the macro, with ``rd_out`` within 37
 column of each bank is mirrored so that its pins face east into the channel,
 and the east column faces west. Bottom-row macros are flipped vertically, so
 the ``rd_out`` pins of all four ways lie within 37 µm of the street. The x
-ranges of the macro columns, channels and reserved M7 bands (section 8.4) at
-the estimated outline are given below in µm.
+ranges of the macro columns, channels and reserved M7 bands (section 8.4) in
+the frozen outline are given below in µm, from the die's lower left corner.
 
-======  ==================  ==================  ==================  ================
+======  ==================  ==================  ==================  ==================
 Bank    West column         Channel             East column         M7 band
-======  ==================  ==================  ==================  ================
-0       0.00 to 16.72       16.72 to 36.72      36.72 to 53.44      14.32 to 39.12
-1       54.44 to 71.16      71.16 to 91.16      91.16 to 107.88     68.76 to 93.56
-2       189.61 to 206.33    206.33 to 226.33    226.33 to 243.05    203.94 to 228.73
-3       244.05 to 260.77    260.77 to 280.77    280.77 to 297.49    258.38 to 283.17
-======  ==================  ==================  ==================  ================
+======  ==================  ==================  ==================  ==================
+0       2.16 to 18.88       18.88 to 38.88      38.88 to 55.60      16.271 to 41.489
+1       56.68 to 73.40      73.40 to 93.40      93.40 to 110.12     70.791 to 96.009
+2       192.50 to 209.22    209.22 to 229.22    229.22 to 245.94    206.607 to 231.825
+3       247.02 to 263.74    263.74 to 283.74    283.74 to 300.46    261.127 to 286.345
+======  ==================  ==================  ==================  ==================
 
 The channel width follows from the wires that cross it where it meets the
 street. Above the street they are 2 x 128 ``rd_out`` wires, one 128-bit
@@ -897,7 +898,9 @@ other cells                1.52        2.46
 worst, share of 0.70 V     0.66%       0.80%
 =========================  ==========  ==========
 
-The block's drop is 0.80% at most, within its 1.5% share. The macro powers
+The block's drop is 0.80% at most, within its 1.5% share. With the
+floorplan of sections 8.3 and 8.5, sign-off run 13 measured 0.66% on VDD
+and 0.82% on VSS, both at the LRU macro of bank 0, with 114.8 mW. The macro powers
 rest on the kit's abstract views with a typical-only Liberty view, so these
 figures are estimates.
 
@@ -905,80 +908,78 @@ figures are estimates.
 ------------------
 
 The clock period is 1,111 ps with 33 ps of setup uncertainty. The figures
-below are measured on the routed block of sign-off run 10 (commit 2e87b67,
-28 ERAT entries) at the slow corner, SS, 0.63 V and 100 °C, in the ``func``
-mode. They are read with the routed netlist, the hand-off SPEF, the
-functional constraints, the LVT and SLVT libraries and the macros' own
-Liberty views, and ``make stage-timing`` generates them again from the
-final database of any later run.
+below are measured on the routed block of commit e2f2023 (28 ERAT entries),
+whose layout sign-off run 14 rebuilt and signed off, at the slow corner,
+SS, 0.63 V and 100 °C, in the ``func`` mode. They are read with the routed
+netlist, the hand-off SPEF, the functional constraints, the LVT and SLVT
+libraries and the macros' own Liberty views, and ``make stage-timing``
+generates them again from the final database of any later run.
 
 Each stage groups the paths between the registers of its start and end
 units, and the table gives its worst setup path. Arrival and required times
 count from the launching ``clk`` edge at the pin, so both include the clock
-insertion delay of about 307 ps, and the slack is the required time less
+insertion delay of about 279 ps, and the slack is the required time less
 the arrival. A stage that starts or ends at a macro rests on the macro's
 typical-only view, timed with a 10% derate, so its figures are estimates.
 
-=============================  ========  ============  =============  ==========  ========  =============================================
+=============================  ========  ============  =============  ==========  ========  ==================================================
 Stage                          Edges     Arrival (ps)  Required (ps)  Slack (ps)  Basis     Worst path
-=============================  ========  ============  =============  ==========  ========  =============================================
-lookup port to ERAT match      E0 to E1  1,201.8       1,357.9        156.1       measured  ``u_port0.s0_ea`` to ``u_erat`` port 0
-miss controller to ERAT match  E0 to E1  1,255.6       1,373.3        117.7       measured  ``u_miss0.state`` to ``u_erat`` port 0
-lookup port to SLB match       E0 to E1  1,216.4       1,353.5        137.1       measured  ``u_port1.s0_ea`` to ``u_slb`` port 1
-miss controller to SLB match   E0 to E1  1,275.3       1,353.5        78.2        measured  ``u_miss1.state`` to ``u_slb`` port 1
-ERAT match to response         E1 to E2  746.4         1,227.6        481.2       measured  ``u_port0.s1_priv`` to its response gate
-SLB match to bank request      E1 to E2  1,071.0       1,353.9        282.9       measured  ``u_slb`` port 1 to ``u_xbar`` miss 1
-crossbar to way macros         E2 to E3  985.8         1,321.4        335.6       estimate  ``u_xbar`` miss 0 to bank 3, way 3
-crossbar to bank registers     E2 to E3  905.5         1,341.1        435.6       measured  ``u_xbar`` miss 1 to ``u_bank0.read_request``
-bank read from the way macros  E3 to E4  1,212.4       1,352.4        140.0       estimate  bank 2, way 1 to ``u_bank2.rsp``
-bank logic to LRU macro        E3 to E4  944.1         1,322.8        378.7       estimate  ``u_bank0.refill_reading`` to its LRU macro
-LRU macro to bank logic        E3 to E4  881.0         1,356.1        475.1       estimate  LRU macro to ``u_bank3.touch_way``
-return crossbar                E4 to E5  843.2         1,340.6        497.3       measured  ``u_bank2.rsp_source`` to ``u_miss1.state``
-response and ERAT fill         E5 to E6  1,098.5       1,209.5        111.0       measured  ``u_miss1.state`` to ERAT entry 2 gate
-walk request                   E6 to E7  994.5         1,345.6        351.1       measured  ``u_miss1.state`` to ``u_walker.wk_req_data``
-walk response                  R to R+1  1,056.1       1,234.0        177.9       measured  ``u_walker.response_entry`` to refill queue
-=============================  ========  ============  =============  ==========  ========  =============================================
+=============================  ========  ============  =============  ==========  ========  ==================================================
+lookup port to ERAT match      E0 to E1  1,151.8       1,326.6        174.8       measured  ``u_port1.s0_ea`` to ``u_erat`` port 1
+miss controller to ERAT match  E0 to E1  1,193.6       1,321.8        128.3       measured  ``u_miss0.state`` to ``u_erat`` port 0
+lookup port to SLB match       E0 to E1  1,148.1       1,314.8        166.6       measured  ``u_port1.s0_ea`` to ``u_slb`` port 1
+miss controller to SLB match   E0 to E1  1,187.9       1,320.6        132.7       measured  ``u_miss1.state`` to ``u_slb`` port 1
+ERAT match to response         E1 to E2  760.3         1,180.3        420.0       measured  ``u_erat.hit`` to the response gate of port 1
+SLB match to bank request      E1 to E2  1,062.0       1,306.2        244.2       measured  ``u_slb`` port 0 to ``u_miss0.request_hash``
+crossbar to way macros         E2 to E3  894.3         1,286.4        392.1       estimate  ``u_xbar`` miss 1 to bank 3, way 1
+crossbar to bank registers     E2 to E3  840.4         1,293.3        452.8       measured  ``u_xbar`` miss 0 to ``u_bank0.read_request``
+bank read from the way macros  E3 to E4  1,178.2       1,324.6        146.3       estimate  bank 3, way 1 to ``u_bank3.rsp``
+bank logic to LRU macro        E3 to E4  943.5         1,283.3        339.8       estimate  ``u_bank0.refill_reading`` to its LRU macro
+LRU macro to bank logic        E3 to E4  876.7         1,328.0        451.3       estimate  LRU macro to ``u_bank1.touch_way``
+return crossbar                E4 to E5  806.8         1,304.8        498.0       measured  ``u_bank0.rsp_source`` to ``u_miss1.state``
+response and ERAT fill         E5 to E6  1,065.1       1,185.4        120.3       measured  ``u_miss1.state`` to ERAT entry 4 gate
+walk request                   E6 to E7  913.3         1,304.7        391.4       measured  ``u_miss1.state`` to ``u_walker.wk_req_data``
+walk response                  R to R+1  1,000.5       1,182.9        182.4       measured  ``u_walker.response_entry`` to a refill queue gate
+=============================  ========  ============  =============  ==========  ========  ==================================================
 
-The worst path of the block is the re-look search of a miss controller into
-the SLB data register (78.2 ps). The ERAT match closes in one cycle, as
-section 3.1 requires, with 156.1 ps left on the search from a lookup port
-and 117.7 ps on the re-look from a miss controller. The bank read, which the requirements name as a risk, keeps
-140.0 ps from the macro's access to the result register, and the macro
-inputs and the return crossbar keep more than 300 ps each, so the two spare
-stages of the array path stay unused. The fill check of the ERAT, in which
-the miss controller searches with the fill key and the match gates the
-entry's clock, keeps 111.0 ps.
+The worst path of the block on the hand-off SPEF is a bank read, from
+``u_bank3.read_request`` through way 1 of bank 3 to ``u_bank3.rsp``, at
++111.4 ps. It starts a cycle earlier than the stage of the table, because
+the request register drives the macro's address pins through a short path
+and the macro's access counts against the same period. The ERAT match closes
+in one cycle, as section 3.1 requires, with 174.8 ps left on the search
+from a lookup port and 128.3 ps on the re-look from a miss controller. The
+fill check of the ERAT, in which the miss controller searches with the fill
+key and the match gates the entry's clock, keeps 120.3 ps. The two spare
+stages of the array path stay unused.
 
-The sign-off command extracts its own parasitics. With its slow-corner
-extraction of run 10 in place of the hand-off SPEF (``make stage-timing
-STAGE_SPEF=FILE``), the worst path reads +94.2 ps, the sign-off figure. The
-stages and port groups then read from 1.0 ps less (walk response) to 22.1
-ps more slack (SLB match to bank request) than in the tables of this
-section.
+The sign-off command extracts its own parasitics, so its setup slacks
+differ from these figures by a few ps. The record of sign-off run 14 gives
+its figures.
 
 The port budgets are the external delays of the requirements, counted from
 the mean clock arrival at the port registers. The time left inside the block
 is the period less the external delay and the uncertainty. The worst path
-of each port group in the same run is listed below.
+of each port group in the same layout is listed below.
 
-======================  =============  ===========  ========================  ========================
+======================  =============  ===========  ========================  ==========================
 Interface               External (ps)  Inside (ps)  Worst input, slack (ps)   Worst output, slack (ps)
-======================  =============  ===========  ========================  ========================
-``ls0_``, ``ls1_``      445            633          ``ls1_req_valid``, 245.7  ``ls0_req_ready``, 164.2
-``mnt_``                500            578          ``mnt_req_valid``, 141.2  ``mnt_req_ready``, 172.4
-``wk_``                 610            468          ``wk_rsp_valid``, 128.3   ``wk_rsp_ready``, 161.3
-``axi_``                1,110          1,079        ``axi_arvalid``, 809.0    ``axi_arready``, 898.1
-``rst_n``, ``aresetn``  555, 1,110     523, 1,079   ``rst_n``, 322.4
-======================  =============  ===========  ========================  ========================
+======================  =============  ===========  ========================  ==========================
+``ls0_``, ``ls1_``      445            633          ``ls0_req_valid``, 214.1  ``ls0_req_ready``, 169.8
+``mnt_``                500            578          ``mnt_req_valid``, 164.6  ``mnt_req_ready``, 195.3
+``wk_``                 610            468          ``wk_rsp_id[1]``, 146.3   ``wk_rsp_ready``, 160.9
+``axi_``                1,110          1,079        ``axi_arvalid``, 829.5    ``axi_arready``, 890.5
+``rst_n``, ``aresetn``  555, 1,110     523, 1,079   ``rst_n``, 312.8
+======================  =============  ===========  ========================  ==========================
 
-The worst inputs of the lookup, maintenance and walker ports are their
-valid signals, which enable the clock gates of the input registers. Each
-worst output is a ready signal, which passes short logic after its
-registers. The other inputs are registered at once and the other outputs
-come from registers. The ``axi_`` paths are timed on the 2,222 ps ``aclk``
-period. In the ``shift`` mode every port has 4,000 ps of external delay on
-the 10 ns period, and sign-off run 10 measured +5.51 ns of setup slack
-there.
+The worst inputs of the lookup and maintenance ports are their valid
+signals, which enable the clock gates of the input registers, and the
+walker's worst input feeds the walk-id busy bits. Each worst output is a
+ready signal, which passes short logic after its registers. The other
+inputs are registered at once and the other outputs come from registers.
+The ``axi_`` paths are timed on the 2,222 ps ``aclk`` period. In the
+``shift`` mode every port has 4,000 ps of external delay on the 10 ns
+period.
 
 8.8 Hold at macro inputs
 ------------------------

@@ -1,0 +1,75 @@
+.. ------------------------------------------------------------------
+.. 08-release.rst  Sign-off of the release candidate and release 1.0
+.. ------------------------------------------------------------------
+
+==================================================
+Run 14: sign-off of the release candidate e2f2023
+==================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+e2f2023 with an empty build folder, on 8 threads, in 29 minutes: 3 for the
+flow to GDS, 22 for the views and the sign-off command (version 1.6d), and
+4 for the project's own checks. The commit holds the frozen outline, the pins placed
+by script, the M5 straps clear of the macro pins, the M7 keep-out 0.088 µm
+past each band, the scan chains grouped by clock gate and the clock tree
+budget (runs 11 to 13). The sign-off command ended:
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+It renewed ``runs/signoff.csv``. The routed DEF of the clone is equal, byte
+for byte, to that of the same commit built in the working folder. The
+main figures are listed below.
+
+==================================  ==============================
+Figure                              Run 14
+==================================  ==============================
+Setup slack, ``func`` SS            +123.8 ps
+Hold slack, FF                      +8.2 ps
+Setup slack, ``shift`` SS           +5.51 ns
+``clk`` insertion, SS / TT / FF     267.5 / 199.8 / 161.8 ps
+``aclk`` insertion, SS / TT / FF    256.4 / 189.2 / 149.4 ps
+Clock skew, port skew, clock slew   35.4 ps, 17.6 ps, 28.7 ps
+Clock power, total power            1.84 mW, 114.8 mW (estimate)
+Static IR drop, VDD / VSS           0.68% / 0.82% (estimate)
+Placed cells, cell area             59,307, 10,012.0 µm²
+Hold buffers in the routed block    2,535
+Routed wire                         809,578 µm
+DRC, router violations, LVS         0, 0, pass
+Coverage, mutants                   98.8% / 97.9%, 30 of 30 and 20 of 20
+==================================  ==============================
+
+The worst VDD drop moved from the LRU macro of bank 0 to the input buffer
+of a west pin at the core's edge (2.4, 115.3 µm). The M5 offset of section
+2 of the record of runs 11 to 13 puts the first M5 strap 3.28 µm inside the
+core's edge, where it stood 0.30 µm inside before. The drop there is
+4.78 mV, against 14 mV.
+
+The project's own checks followed. The placement and supply check, the
+floorplan and scan check, the abstract check, the pin check of the LEF,
+DEF, GDS and pin order, the corner order of the six models, the trial top
+(1,578 buses through the bands, 764 pins reached, no violation, no top M7
+wire over the block outside the openings), the scan shift simulation
+through all 16 chains and the four-state reset check of the RTL and of the
+routed netlist passed. The comparison of the models with the routed block
+failed at one interface, so ``make signoff`` ended with ``own checks
+failed: check-views``:
+
+::
+
+    FAIL   func_slow.wk_.input_setup           153.37    146.43      -6.93  wk_rsp_id[1], wk_rsp_id[1]
+    FAIL   shift_slow.wk_.input_setup         5659.10   5652.16      -6.93  wk_rsp_id[1], wk_rsp_id[1]
+
+The block's worst ``wk_`` input path runs from ``wk_rsp_id[1]`` through an
+``OA332x1`` into a walk-id busy bit. Both timers see the same input slew
+(44.2 ps) and load at that cell, but the model writer's timer, which is the
+router's, gives its arc 5.1 ps more at FF and about 7 ps more at SS than
+the sign-off timer. The cell has 176 conditional arcs. Every other
+interface agrees within 1.1 ps, and the ``wk_`` input setup within 3.82 ps
+at FF and 4.78 ps at TT. Three attempts did not close it: the router's
+model as built (6.93 ps), a model written by the sign-off timer (10 to 37
+ps on every interface, so far worse), and the same input transition of 10
+or 20 ps on every port in both runs (no change). The check is kept as it
+stands, and the item stays open. The model errs on the pessimistic side.

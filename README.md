@@ -12,57 +12,69 @@ and the integration notes in `doc/integration.rst`.
 
 ![Routed block](doc/layout.png)
 
-The block is **signed off**: `make signoff` on a clean clone of commit
-2e87b67 ended `SIGNOFF PASS capuchin_mmu: 28 passed` (run 10 in `runs/`),
-and the project's own checks that follow it passed.
+The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of commit e2f2023 ended `SIGNOFF PASS capuchin_mmu: 28 passed`
+(sign-off run 14 in `runs/`). Of the project's own checks that follow it,
+all passed but one comparison of the timing models with the routed block,
+which is open (below). Release 1.0 is made from this state; its release run
+and note are in `runs/` and `doc/release.rst` once made.
 
 ## Targets and results
 
-Every figure comes from commit 2e87b67 through sign-off run 10
-(`runs/06-signoff-repeat.rst`, `runs/signoff.csv`) unless a row names another
-source; the testbench figures are those of the same run's `bench` check.
+Every figure comes from sign-off run 14, a clean clone of commit e2f2023
+(`runs/08-release.rst`, `runs/signoff.csv`), unless a row names another
+source. The testbench figures are those of the same run's `bench` check.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz, setup uncertainty 33 ps | setup slack +94.2 ps | met |
-| Hold at FF | uncertainty 8 ps | hold slack +5.8 ps | met |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz, setup uncertainty 33 ps | setup slack +123.8 ps | met |
+| Hold at FF | uncertainty 8 ps | hold slack +8.2 ps | met |
 | AXI clock, scan shift | 450 MHz, 100 MHz | timed in `func` and `shift`; shift setup +5.51 ns | met |
-| Port budgets | 445, 500, 610, 1,110 ps | `sdc` and `clocks` checks pass; port skew 22 ps | met |
+| Port budgets | 445, 500, 610, 1,110 ps | `sdc` and `clocks` checks pass; port skew 17.6 ps | met |
 | ERAT-hit latency | at most 3 cycles | 3 | met |
 | ERAT miss, SLB and array hit, each bank | at most 9 cycles | 7, 7, 7, 7 | met |
 | Lookups on both ports | at least 1,990 per 1,000 cycles | 2,000 | met |
 | Partition sweep | at most 600 cycles | 260 | met |
-| Outline | 1.5:1, 52% starting utilization | 1.499, 52.0% at the floorplan (`make check-floorplan`) | met |
-| Pin edges | load-store, maintenance west; walker east; AXI, scan south | check-floorplan passes | met |
-| Signal layers | M1 to M7, a third of M7 reserved | no signal above M7; four bands open (`routing` check, `make check-views`) | met |
-| SLVT share | at most 32% of cells | 2.3% of the placed cells | met |
-| Static IR drop | at most 2% per rail | 0.66% VDD, 0.80% VSS | met |
+| Outline | 1.5:1, 52% starting utilization, die area at most 61,525 µm² | 1.499, 52.0% at the floorplan, 61,524.9 µm² (`make check-floorplan`, `goals`) | met |
+| Pin edges | load-store, maintenance west; walker east; AXI, scan south | designed order, every fourth track (`make check-floorplan`) | met |
+| Signal layers | M1 to M7, a third of M7 reserved | no signal above M7; four bands open; a trial top lays a bus on all 1,578 band tracks (`routing` check, `make check-views`) | met |
+| SLVT share | at most 32% of cells | 2.0% of the placed cells | met |
+| Static IR drop | at most 2% per rail | 0.68% VDD, 0.82% VSS (estimate, typical-only macro views) | met |
 | Cell count | about 50,000 | 50,312 synthesized, `ERAT_ENTRIES` = 28 | met |
 | Scan | full scan, 16 chains | 13,606 flops in 16 chains; shift simulation passes on the routed netlist | met |
 | DRC, LVS | no error beyond a stock block's | 0, pass | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8%, 97.9%; 30 of 30, 20 of 20 | met |
+| Timing models | each interface within 5 ps of the block | within 1.1 ps on every interface but the `wk_` input setup: 3.82, 4.78 and 6.93 ps at FF, TT and SS (`make check-views`) | open at SS |
 
 ## Status
 
-RTL freeze is declared at commit 2e87b67: the die is 302.616 x 203.310 µm,
-the core 298.296 x 198.990 µm, with 50,312 synthesized cells and 68,798
-placed cells of all kinds. From here an RTL change needs a reason from a
+RTL freeze is declared at commit 2e87b67, and the outline is frozen in the
+flow settings and the locked limits: the die is 302.616 x 203.310 µm, the
+core 298.296 x 198.990 µm, with 50,312 synthesized cells and 59,307 placed
+cells of all kinds in run 14. From here an RTL change needs a reason from a
 report, a review or a failing test.
 
 Done: the specification, interface, review table and integration notes;
 two Murphi models of the maintenance and refill ordering (`make model`);
-the full RTL; the self-checking testbench with its reference model (11
-runs, about 13 s in the sign-off simulator); coverage and mutation checks;
-the flow from synthesis through placement, clock trees, routing, ECO and
-GDS; the hand-off views (`make views`: abstract with the M7 bands open,
-timing models of both modes at three corners, netlist, SPEF, SDC) and the pin order
-(`doc/pin_order.txt`).
+the full RTL; the self-checking testbench with its reference model (12
+runs); coverage and mutation checks; the flow from synthesis through a
+designed floorplan and pin order, scan chains grouped by clock gate, the
+clock trees with their budget, routing, ECO and GDS; the hand-off views
+(`make views`: abstract with the M7 bands open, timing models of both
+modes at three corners, netlist, SPEF, SDC) and their checks (`make
+check-views`: abstract, pins in every view, a routed trial top and the
+models against the block).
 
 Open: nothing is pending for sign-off (`signoff/pending` does not exist).
-Known weaknesses are listed where they arise: the hold margin of +5.8 ps
-at the input ports, the bus bits that the pin placer interleaves in the pin
-order, and the abstract that no top has yet routed to
-(`doc/integration.rst`).
+One own check fails: the timing model's worst input setup slack of the
+`wk_` interface at SS is 6.93 ps below the block's, against a bound of 5
+ps, in `func` and `shift`. The model writer's timer takes the conditional
+arcs of an `OA332x1` cell on the `wk_rsp_id[1]` path 5 to 7 ps slower
+than the sign-off timer, so the model is pessimistic there. Known
+weaknesses are listed where they arise (`doc/integration.rst`,
+`doc/design_review.rst`): the thin input hold margin at the ports, M8 and
+M9 straps over the macros' pin edges, timing and power that rest on
+typical-only macro views, and views that no chip top has read.
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 
