@@ -46,6 +46,15 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after the first global placement"
 
 # ------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------
+
+# The pin order is generated from the routed design and committed
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built     = "build/views/pin_order.txt"
+
+# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 
