@@ -86,10 +86,11 @@ needed tool: it judges the block and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: bench, coverage and mutation checks, the flow through placement with its checks, the equivalence check and the early sign-off |
-| `make layout` | every stage from synthesis to the routed GDS, about 5 minutes |
+| `make ci` | the test command of continuous integration: bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off, about 13 minutes |
+| `make layout` | every stage from synthesis to the routed GDS, about 3 minutes on 8 threads |
 | `make views` | the hand-off views under `build/views/` |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off and the project's own checks |
+| `make check-views`, `make check-views-defects` | the checks of the views (abstract, pins in every view, trial top, models against the block) and their defect cases |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off and every own check, about 30 minutes |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make scan-shift`, `make reset-check` | the scan shift and the four-state reset simulations |
 | `make stage-timing` | the worst setup path of each pipeline stage of the routed block at the slow corner, for the specification's timing budgets |
