@@ -15,18 +15,25 @@ block holds the standard cells and the 20 SRAM macros of the translation
 array, its own power grid from M1 to M9 and its own clock trees for ``clk``
 and ``aclk``. The chip sees it through the views of section 10.
 
-Every figure of these notes comes from sign-off run 10, a clean rebuild of
-commit 2e87b67 that ended with SIGNOFF PASS, unless the text names another
-source. The slow corner is SS at 0.63 V and 100 °C, the typical corner TT at
-0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures that
-rest on the macros' typical-only timing views or on the estimated macro
-powers are marked as estimates.
+Every figure of these notes comes from sign-off run 14, a clean rebuild of
+commit e2f2023 that ended with SIGNOFF PASS, unless the text names another
+source. The project's own checks, which ``make signoff`` runs after the
+command, passed except the comparison of the timing models with the routed
+block in ``make check-views`` (section 10), so run 14 does not sign the
+design off. The slow corner is SS at 0.63 V and 100 °C, the typical corner
+TT at 0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures
+that rest on the macros' typical-only timing views or on the estimated
+macro powers are marked as estimates.
 
 2 Outline and orientation
 =========================
 
-The outline of the block is listed below. The die is the block's boundary,
-and the standard-cell rows stand 2.160 µm inside each of its edges.
+The outline was frozen with the RTL. The floorplan takes the die and the
+core margin from the flow settings, and the floorplan check fails on a die
+or rows that differ from them, so every run has the same outline
+(Capuchin-MMU specification, section 8.1). The outline is listed below. The
+die is the block's boundary, and the standard-cell rows stand 2.160 µm
+inside each of its edges.
 
 =======================  ==================================================================
 Item                     Value
@@ -36,7 +43,7 @@ Core                     298.296 x 198.990 µm, from (2.160, 2.160) to (300.456,
 Origin                   lower left corner of the die, at (0, 0)
 Abstract                 ``CLASS BLOCK``, ``SIZE 302.616 BY 203.31``, ``FOREIGN`` at (0, 0)
 Orientation checked      R0 only
-Placed cells, all kinds  68,798
+Placed cells, all kinds  59,307
 Signal layers            M2 to M7 (M1 holds the cells' pins and rails)
 Supply pin layer         M9
 =======================  ==================================================================
@@ -55,40 +62,62 @@ checked in another orientation.
 Every signal pin is one minimum shape at the die edge, on the layer given
 below. The macros stand flush with the west, east and south edges of the
 core and block M1 to M4 there, so no pin is lower than M5. The north edge
-has no pins. The span is measured between the centres of the first and last
-pin of an edge, and the smallest pitch is two routing tracks of the pin
-layer.
+has no pins.
 
-=====  =====  ===================================  ====  =============  ====================  ===================
-Edge   Layer  Interfaces                           Pins  Shape (µm)     Span (µm)             Smallest pitch (µm)
-=====  =====  ===================================  ====  =============  ====================  ===================
-west   M6     ``ls0_``, ``ls1_``, ``mnt_``         408   0.069 x 0.032  y = 1.040 to 202.256  0.128
-east   M6     ``wk_``                              213   0.069 x 0.032  y = 1.808 to 202.256  0.128
-south  M5     ``axi_``, ``scan_``, clocks, resets  143   0.024 x 0.084  x = 0.780 to 301.836  0.096
-total                                              764
-=====  =====  ===================================  ====  =============  ====================  ===================
+The floorplan places every pin by name from ordered groups of ports in the
+flow settings, so the order is the same in every run and follows the data
+flow (Capuchin-MMU specification, section 8.3). Within a group each bus
+runs in index order, bit 0 first. Groups run from south to north on the
+west and east edges and from west to east on the south edge, and they
+stand 16 tracks apart. A pin takes every fourth track of its layer, which
+is 0.256 µm on M6 and 0.192 µm on M5, so three free tracks lie between two
+pins. The chip's router can then reach each pin straight along its track,
+or land a via on it, with a free track on each side for the wires and via
+enclosures of its neighbours. A track whose line would run into a supply
+strap at the core's edge is skipped, together with one track of clearance,
+so a few pitches within a group are wider. The edges are listed below. The
+span is measured between the centres of the first and last pin of an edge.
 
-The clock, reset and scan enable pins stand near the middle of the south
-edge, where both clock trees start. Their centres are listed below.
+=====  =====  ==================================================  ====  =============  ======================  ==========
+Edge   Layer  Groups in order                                     Pins  Shape (µm)     Span (µm)               Pitch (µm)
+=====  =====  ==================================================  ====  =============  ======================  ==========
+west   M6     ``ls0`` request, ``ls0`` response, ``ls1``          408   0.070 x 0.032  y = 47.632 to 155.664    0.256
+              request, ``ls1`` response, ``mnt`` request,
+              ``mnt`` acknowledge
+east   M6     ``wk`` request, ``wk`` response                     213   0.070 x 0.032  y = 74.128 to 129.168    0.256
+south  M5     scan, clocks and resets, AXI write address, write   143   0.024 x 0.084  x = 143.724 to 175.692   0.192
+              data, write response, read address, read data
+total                                                             764
+=====  =====  ==================================================  ====  =============  ======================  ==========
+
+The shape of an M6 pin reaches 0.070 µm into the die and is one wire width
+high, and that of an M5 pin is one wire width wide and reaches 0.084 µm into
+the die. The west and east sequences are centred on the middle of the die's
+height (y = 101.655 µm), where the street leads to the central column, and
+both spans have their centre at y = 101.648 µm. On the south edge the group
+of the clocks and resets stands on the die's centre line (x = 151.308 µm),
+under the central column, with its centre 0.120 µm to the west of it. The
+scan ports lie to its west and the AXI ports to its east, under the AXI
+registers at the column's south end. Both clock trees start from these
+pins. The centres of the clock, reset and scan enable pins are listed
+below.
 
 ===========  =======
 Pin          x (µm)
 ===========  =======
-``scan_en``  133.164
-``clk``      137.388
-``rst_n``    171.084
-``aresetn``  171.180
-``aclk``     171.276
+``scan_en``  143.724
+``rst_n``    150.780
+``clk``      150.972
+``aclk``     151.404
+``aresetn``  151.596
 ===========  =======
 
-The pin placer orders the pins by their connections inside the block, so bus
-bits are not in index order and the two lookup ports and the maintenance
-port interleave along the west edge. The pin order file
-(``doc/pin_order.txt``) lists every port with its edge, its order along that
-edge, its layer and the centre of its shape, followed by the supply straps
-and the reserved bands. ``make pin-order`` writes it from the final DEF, and
-it must be written again and passed on whenever the layout changes. Run 10
-wrote the same file as run 9.
+The pin order file (``doc/pin_order.txt``) lists every port with its edge,
+its order along that edge, its layer and the centre of its shape, followed
+by the supply straps and the openings of the abstract over the reserved
+bands (section 4). ``make pin-order`` writes it from the final DEF, and it
+must be written again and passed on whenever the layout changes. Run 14
+wrote the same file as the one committed with commit e2f2023.
 
 4 Reserved M7 bands
 ===================
@@ -96,53 +125,59 @@ wrote the same file as run 9.
 The core reserves one third of the M7 tracks for buses that cross the block.
 They are four vertical bands over the whole height of the die, each one
 twelfth of the die width, centred on the channels between the macro columns
-of the four banks. Their positions are listed below.
+of the four banks. The block's routing blockages, and so the abstract's
+openings in its M7 obstruction, reach 0.088 µm past each band edge. That is
+the 0.072 µm spacing that M7 asks from wide metal such as an obstruction,
+and half a wire, so a bus on any track whose centre lies in a band keeps its
+spacing to the abstract (Capuchin-MMU specification, section 8.4). The bands
+and the openings are listed below. The pin order file lists the openings.
 
-====  ===========  =========  ==========
-Band  From x (µm)  To x (µm)  Width (µm)
-====  ===========  =========  ==========
-0     16.271       41.489     25.218
-1     70.791       96.009     25.218
-2     206.607      231.825    25.218
-3     261.127      286.345    25.218
-====  ===========  =========  ==========
+====  ===========  =========  ==========  ===================  =================
+Band  From x (µm)  To x (µm)  Width (µm)  Opening from x (µm)  Opening to x (µm)
+====  ===========  =========  ==========  ===================  =================
+0     16.271       41.489     25.218      16.183               41.577
+1     70.791       96.009     25.218      70.703               96.097
+2     206.607      231.825    25.218      206.519              231.913
+3     261.127      286.345    25.218      261.039              286.433
+====  ===========  =========  ==========  ===================  =================
 
 Routing blockages in the floorplan keep the block's own wires and vias out
-of the bands, and its M7 power straps stop outside them. The abstract has no
-M7 obstruction inside a band and obstructs M7 everywhere else, in five
-rectangles beside and between the bands. Every other metal layer (M1 to M6,
-M8 and M9) is obstructed over the whole block, so the core's buses must stay
-on M7 while they cross it and change layer outside it.
+of the openings, and its M7 power straps stop outside them. In the final
+layout the block's own M7 wires and vias stop at least 0.167 µm short of a
+band and its M7 straps 0.5 µm. The abstract has no M7 obstruction inside an
+opening and obstructs M7 everywhere else, in five rectangles beside and
+between the openings. Every other metal layer (M1 to M6, M8 and M9) is
+obstructed over the whole block, so the core's buses must stay on M7 while
+they cross it and change layer outside it.
 
 A trial top uses the abstract as a core would. It places the block in a die
-5.76 µm larger on each side, lays a straight M7 bus from the south edge to
-the north edge on every band track that keeps the wide-metal spacing of
-0.072 µm from the obstructions, and routes a net from the die edge to every
-signal pin of the block. Four probe nets start south of the block, under
-the M7 obstruction, and must go around it to the north edge. The detailed
-router then checks every wire. The figures below are those of the trial
-top on the abstract of run 10.
+5.76 µm larger on each side (314.136 x 214.830 µm), lays a straight M7 bus
+from the south edge to the north edge on every track whose centre lies in
+a band, and routes a net from the die edge to every signal pin of the
+block. Four probe nets start south of the block, under the M7 obstruction,
+and must go around it to the north edge. The detailed router then checks
+every wire. The figures below are those of the trial top on the abstract of
+run 14.
 
-==============================================  ===========
-Figure                                          Value
-==============================================  ===========
-M7 tracks over the block                        4,728
-Tracks with their centre in a band              1,578
-Buses laid, 391 in each band                    1,564
-Block pins reached from the die edge            764 of 764
-Probe nets routed around the block              4 of 4
-Router violations                               0
-Top M7 wire over the block outside the bands    0
-==============================================  ===========
+==================================================  ===================================
+Figure                                              Value
+==================================================  ===================================
+M7 tracks over the block                            4,728
+Tracks with their centre in an opening              1,588
+Tracks with their centre in a band                  1,578
+Buses laid, by band                                 1,578 (395, 394, 395, 394)
+Block pins reached from the die edge                764 of 764, in 14 groups
+Probe nets routed around the block                  4 of 4
+Router violations                                   0
+Top M7 wire over the block outside the openings     0
+==================================================  ===================================
 
-The 14 tracks without a bus lie within 0.088 µm of a band edge. The
-obstruction is drawn flush with the band and counts as wide metal, so a
-bus keeps 0.072 µm from it. The block's own M7 wires stop at least
-0.103 µm short of a band and its M7 straps 0.5 µm (run 10), so those
-tracks are lost to the drawing of the abstract, not to the block's layout.
-The buses are laid as straight wires on assigned tracks, because the
-global router keeps part of each gcell's tracks free and does not fill a
-band by itself.
+Every band track carries a bus. The outermost buses keep 0.073 µm from the
+obstruction, against the 0.072 µm of wide-metal spacing. The 10 tracks of
+an opening that lie outside the band would come too close to the
+obstruction and carry no bus. The buses are laid as straight wires on
+assigned tracks, because the global router keeps part of each gcell's
+tracks free and does not fill a band by itself.
 
 5 Supply and static IR drop
 ===========================
@@ -166,29 +201,36 @@ M8           the block's own horizontal mesh, no pins
 The chip's grid must reach every strap of both nets. A chip grid on M9 at
 the same pitch and offset lands on the straps directly. The abstract
 obstructs M8 and M9 over the whole block, so the chip's own wires on those
-layers can meet the block only on its pins.
+layers can meet the block only on its pins. Inside the block the M5 straps
+stand clear of the macros' pin edges, so that the vias to the macro pins
+have room. The floorplan chose the M5 offset of 3.276 µm, at which every M5
+strap stands at least 0.468 µm from a macro signal pin, and it stops when no
+offset gives 0.2 µm. The M8 and M9 straps carry only the mesh above M7 and
+are not held clear of the pin edges (Capuchin-MMU specification, section
+8.5).
 
 The requirements limit the static drop to 2% of the supply on each rail. The
 drops of the chip's grid and of the block's own grid add, so the 2% counts
 from the chip's supply to the block's cells. The block's own drop below is
 measured with the supply held ideal on every M9 strap, at the typical supply
 of 0.70 V, where 2% is 14.0 mV, with the power of the testbench's workload,
-114.9 mW. The macro powers rest on the requirements' estimates, so these
+114.8 mW. The macro powers rest on the requirements' estimates, so these
 figures are estimates.
 
-=====================================  ===================  ===================
-Item                                   VDD                  VSS
-=====================================  ===================  ===================
-Block's own drop                       0.66% (4.63 mV)      0.80% (5.62 mV)
-Worst point                            LRU macro of bank 0  LRU macro of bank 0
-Left to the chip's grid in run 10      1.34% (9.37 mV)      1.20% (8.39 mV)
-Block's design share                   1.5% (10.5 mV)       1.5% (10.5 mV)
-Left to the chip's grid by that share  0.5% (3.5 mV)        0.5% (3.5 mV)
-=====================================  ===================  ===================
+=====================================  ======================================  ===================
+Item                                   VDD                                     VSS
+=====================================  ======================================  ===================
+Block's own drop                       0.68% (4.78 mV)                         0.82% (5.71 mV)
+Worst point                            input buffer of ``mnt_req_data[12]``    LRU macro of bank 0
+                                       at the west core edge
+Left to the chip's grid in run 14      1.32% (9.22 mV)                         1.18% (8.29 mV)
+Block's design share                   1.5% (10.5 mV)                          1.5% (10.5 mV)
+Left to the chip's grid by that share  0.5% (3.5 mV)                           0.5% (3.5 mV)
+=====================================  ======================================  ===================
 
 The block holds its own drop within 1.5% of the supply (Capuchin-MMU
 specification, section 8.6), so the chip may always take 0.5% at the block's
-straps. The larger share of run 10 holds only for this layout and this
+straps. The larger share of run 14 holds only for this layout and this
 power.
 
 6 Clocks
@@ -222,9 +264,24 @@ other end of each port to them.
 ========  =======  =======  =======
 Clock     SS (ps)  TT (ps)  FF (ps)
 ========  =======  =======  =======
-``clk``   307.0    226.4    181.2
-``aclk``  311.5    231.1    184.0
+``clk``   267.5    199.8    161.8
+``aclk``  256.4    189.2    149.4
 ========  =======  =======  =======
+
+The ``clk`` tree keeps the tree builder's own buffers and clusters. It runs
+from the pin up the central column to a buffer at the die's centre and
+branches there, and the clock pins of the 20 macros are sinks of its
+clusters (Capuchin-MMU specification, section 8.9). The flow stops at the
+clock-tree stage when its estimate passes the budget below, and the
+sign-off run measures the tree again.
+
+==========================================  ======  ======================  ==========================
+Figure, SS                                  Budget  Clock-tree stage, est.  Sign-off run 14
+==========================================  ======  ======================  ==========================
+Mean insertion at the registers             320 ps  268.5 ps                267.5 ps
+Spread of arrivals                          45 ps   23.2 ps                 35.4 ps (clock skew)
+Macro clock pin from the register mean      30 ps   +8.3 ps                 not measured
+==========================================  ======  ======================  ==========================
 
 The timing figures of the block were closed with the margins and the tree
 figures below. The setup and hold uncertainties and the derates are those of
@@ -236,10 +293,11 @@ Item                           Value
 Setup uncertainty              33 ps
 Hold uncertainty               8 ps, also met at FF
 Derates                        5% early and late on cells and nets, 10% on the macros
-Clock skew at the registers    34.0 ps
-Skew among the port registers  22.0 ps at FF, limit 55.6 ps
-Clock slew                     29.7 ps at TT, limit 60 ps
+Clock skew at the registers    35.4 ps
+Skew among the port registers  17.6 ps for ``clk`` at SS (limit 55.6 ps), 1.1 ps for ``aclk``
+Clock slew                     28.7 ps at TT, limit 60 ps
 Macro clock pins               on the leaves of the ``clk`` register tree
+``aclk`` root                  8 delay cells ahead of the ``aclk`` tree
 =============================  ======================================================
 
 7 Resets
@@ -295,39 +353,66 @@ constraints. They count from the mean clock arrival at the block's registers
 (section 6), so the registers at the other end of each port must be clocked
 with the same insertion delay. Every input is driven by
 ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF. The setup
-slacks are those of the routed block on the hand-off SPEF at the slow corner
-(Capuchin-MMU specification, section 8.7).
+slacks below are those of the routed block of run 14 on the hand-off SPEF
+at the slow corner, as ``make stage-timing`` reports them from its final
+database (Capuchin-MMU specification, section 8.7).
 
 ===========================  =================  ==========  ===========  ======================  =======================
 Ports                        Clock              Input (ps)  Output (ps)  Input setup slack (ps)  Output setup slack (ps)
 ===========================  =================  ==========  ===========  ======================  =======================
-``ls0_``, ``ls1_``           ``clk``            445         445          245.7                   164.2
-``mnt_``                     ``clk``            500         500          141.2                   172.4
-``wk_``                      ``clk``            610         610          128.3                   161.3
-``axi_``                     ``aclk``           1,110       1,110        809.0                   898.1
-``rst_n``, ``aresetn``       ``clk``, ``aclk``  555, 1,110               322.4
+``ls0_``, ``ls1_``           ``clk``            445         445          214.1                   169.8
+``mnt_``                     ``clk``            500         500          164.6                   195.3
+``wk_``                      ``clk``            610         610          146.3                   160.9
+``axi_``                     ``aclk``           1,110       1,110        829.5                   890.5
+``rst_n``, ``aresetn``       ``clk``, ``aclk``  555, 1,110               312.8
 ``scan_en``, chains 0 to 14  ``clk``            555         555
 chain 15                     ``aclk``           555         555
 every port in ``shift``      both               4,000       4,000
 ===========================  =================  ==========  ===========  ======================  =======================
 
+The worst inputs are ``ls0_req_valid``, ``mnt_req_valid``, ``wk_rsp_id[1]``,
+``axi_arvalid`` and ``rst_n``, and the worst outputs ``ls0_req_ready``,
+``mnt_req_ready``, ``wk_rsp_ready`` and ``axi_arready``. The sign-off
+command extracts its own parasitics, and with them the worst setup slack of
+the block is +123.8 ps at SS.
+
 Every minimum input and output delay is 0 ps, and the block was closed for
 hold with these values. An input may therefore change at the reference clock
-edge, the mean register arrival of its clock, and no earlier. Run 10
-measured the hold slacks below at the fast corner, where they are smallest.
+edge, the mean register arrival of its clock, and no earlier. The hold
+slacks below were measured by the sign-off command in run 14 at the fast
+corner, where they are smallest. They come from its report of the worst
+hold path of every endpoint. An input's figure is the worst of the
+endpoints whose worst path starts at that input, and an output's figure is
+that of the output itself.
 
-===================================  ==================  ===========================
-Ports                                Minimum delay (ps)  Worst hold slack at FF (ps)
-===================================  ==================  ===========================
-``ls0_``, ``ls1_`` inputs            0                   +5.8 (``ls0_req_ea[34]``)
-``mnt_``, ``wk_``, ``rst_n`` inputs  0                   +5.8 or more¹
-``axi_`` inputs                      0                   +7.7 (``axi_araddr[5]``)
-outputs                              0                   +49.8 (``axi_rdata[27]``)
-===================================  ==================  ===========================
+=================================  ==================  =======================================
+Ports                              Minimum delay (ps)  Worst hold slack at FF (ps)
+=================================  ==================  =======================================
+``ls0_`` inputs                    0                   +18.3 (``ls0_req_ea[38]``)
+``ls1_`` inputs                    0                   +24.2 (``ls1_req_ea[39]``)
+``mnt_`` inputs                    0                   +22.1 (``mnt_req_data[59]``)
+``wk_`` inputs                     0                   +26.9 (``wk_rsp_entry[33]``)
+``axi_`` inputs                    0                   +8.2 (``axi_araddr[11]``)
+``rst_n``                          0                   +34.2
+``aresetn``                        0                   +12.2
+``scan_in``                        0                   +10.7 (``scan_in[15]``)
+``scan_en``                        0                   not recorded¹
+``ls0_`` outputs                   0                   +48.1 (``ls0_rsp_ra[0]``)
+``ls1_`` outputs                   0                   +47.7 (``ls1_rsp_ra[10]``)
+``mnt_`` outputs                   0                   +49.2 (``mnt_ack_valid``)
+``wk_`` outputs                    0                   +77.2 (``wk_req_data[60]``)
+``axi_`` outputs                   0                   +48.4 (``axi_arready``)
+``scan_out``                       0                   +76.1 (``scan_out[15]``)
+=================================  ==================  =======================================
 
-¹ The hold report of run 10 lists only the worst input path of ``clk``,
-which is a lookup input, so the figure of each of these ports alone is not
-recorded.
+¹ ``scan_en`` is held constant in each mode (section 9), so the sign-off
+timing has no hold path from it. The report keeps one path for each
+endpoint, so a port whose every endpoint has a worse path from elsewhere
+would also go unrecorded. Every other port group above has a figure.
+
+The worst hold slack of the block is +8.2 ps at FF, on the input
+``axi_araddr[11]``, in both modes, and the ``shift`` mode has the same hold
+figures as ``func``.
 
 The hold margin at the inputs is small. The chip's paths into the block must
 keep their earliest arrival at or after the reference edge, with the chip's
@@ -340,32 +425,37 @@ outputs, which pass short logic after their registers.
 ======
 
 All 13,606 flip-flops are scan flip-flops in 16 chains. Chain N runs from
-``scan_in[N]`` to ``scan_out[N]``, whose pins are on the south edge. The
-lengths come from the scan stitch log of run 10, and the scan shift
-simulation traced every chain through the routed netlist. The scan flip-flop
-of the kit has only an inverting output, so a chain with an odd number of
-inversions delivers its pattern inverted. The chains are listed below, with
-the centres of their pins.
+``scan_in[N]`` to ``scan_out[N]``, whose pins stand side by side near the
+middle of the south edge. The stitch keeps the flip-flops behind each clock
+gate together in one chain, orders these groups by their centres and the
+flip-flops of each group by place (Capuchin-MMU specification, section
+8.10). The chain order therefore differs from that of run 10, while the
+lengths are unchanged. The lengths come from the scan
+stitch log of run 14, and the scan shift simulation traced every chain
+through the routed netlist. The scan flip-flop of the kit has only an
+inverting output, so a chain with an odd number of inversions delivers its
+pattern inverted. The chains are listed below, with the centres of their
+pins.
 
 =====  =================================  ==========  ===========  ========  ======  ========
 Chain  Ports                              In, x (µm)  Out, x (µm)  Domain    Length  Inverted
 =====  =================================  ==========  ===========  ========  ======  ========
-0      ``scan_in[0]``, ``scan_out[0]``    20.652      149.964      ``clk``   901     yes
-1      ``scan_in[1]``, ``scan_out[1]``    149.868     168.876      ``clk``   901     yes
-2      ``scan_in[2]``, ``scan_out[2]``    168.684     157.644      ``clk``   901     yes
-3      ``scan_in[3]``, ``scan_out[3]``    156.684     282.444      ``clk``   901     yes
-4      ``scan_in[4]``, ``scan_out[4]``    281.196     139.596      ``clk``   901     yes
-5      ``scan_in[5]``, ``scan_out[5]``    139.308     98.892       ``clk``   900     no
-6      ``scan_in[6]``, ``scan_out[6]``    98.412      295.692      ``clk``   900     no
-7      ``scan_in[7]``, ``scan_out[7]``    295.116     74.316       ``clk``   900     no
-8      ``scan_in[8]``, ``scan_out[8]``    74.508      124.044      ``clk``   900     no
-9      ``scan_in[9]``, ``scan_out[9]``    123.468     159.564      ``clk``   900     no
-10     ``scan_in[10]``, ``scan_out[10]``  159.180     276.204      ``clk``   900     no
-11     ``scan_in[11]``, ``scan_out[11]``  275.628     174.924      ``clk``   900     no
-12     ``scan_in[12]``, ``scan_out[12]``  174.828     174.540      ``clk``   900     no
-13     ``scan_in[13]``, ``scan_out[13]``  174.252     174.156      ``clk``   900     no
-14     ``scan_in[14]``, ``scan_out[14]``  173.868     272.268      ``clk``   900     no
-15     ``scan_in[15]``, ``scan_out[15]``  178.764     189.996      ``aclk``  101     yes
+0      ``scan_in[0]``, ``scan_out[0]``    143.916     147.132      ``clk``   901     yes
+1      ``scan_in[1]``, ``scan_out[1]``    144.108     147.324      ``clk``   901     yes
+2      ``scan_in[2]``, ``scan_out[2]``    144.300     147.516      ``clk``   901     yes
+3      ``scan_in[3]``, ``scan_out[3]``    144.492     147.708      ``clk``   901     yes
+4      ``scan_in[4]``, ``scan_out[4]``    144.684     147.900      ``clk``   901     yes
+5      ``scan_in[5]``, ``scan_out[5]``    144.876     148.092      ``clk``   900     no
+6      ``scan_in[6]``, ``scan_out[6]``    145.068     148.284      ``clk``   900     no
+7      ``scan_in[7]``, ``scan_out[7]``    145.260     148.476      ``clk``   900     no
+8      ``scan_in[8]``, ``scan_out[8]``    145.452     148.668      ``clk``   900     no
+9      ``scan_in[9]``, ``scan_out[9]``    145.644     148.860      ``clk``   900     no
+10     ``scan_in[10]``, ``scan_out[10]``  145.980     149.052      ``clk``   900     no
+11     ``scan_in[11]``, ``scan_out[11]``  146.172     149.244      ``clk``   900     no
+12     ``scan_in[12]``, ``scan_out[12]``  146.364     149.436      ``clk``   900     no
+13     ``scan_in[13]``, ``scan_out[13]``  146.556     149.628      ``clk``   900     no
+14     ``scan_in[14]``, ``scan_out[14]``  146.748     149.820      ``clk``   900     no
+15     ``scan_in[15]``, ``scan_out[15]``  146.940     150.012      ``aclk``  101     yes
 =====  =================================  ==========  ===========  ========  ======  ========
 
 In the ``shift`` mode ``scan_en`` is 1 and the tester drives ``clk`` and
@@ -373,7 +463,7 @@ In the ``shift`` mode ``scan_en`` is 1 and the tester drives ``clk`` and
 output delay and 0 ps of minimum delay. Chain 15, the AXI ports and
 ``aresetn`` count from the ``aclk`` registers and every other port from the
 ``clk`` registers. The uncertainties are 33 ps for setup and 8 ps for hold.
-Run 10 measured +5.51 ns of setup slack at SS and +5.8 ps of hold slack at
+Run 14 measured +5.51 ns of setup slack at SS and +8.2 ps of hold slack at
 FF in this mode, and the scan shift simulation passed through all 16 chains
 (1,891 shift cycles).
 
@@ -398,17 +488,19 @@ File                                View
 ==================================  =====================================================================
 ``capuchin_mmu.gds``                layout, merged with the cells' layouts
 ``capuchin_mmu.lef``                abstract with the pins on their layers, the supply straps on M9 and
-                                    the obstructions of section 3
+                                    the obstructions of section 4
 ``capuchin_mmu.v``                  netlist of the routed block
 ``capuchin_mmu_func_slow.lib``      timing model of the ports in the ``func`` mode, SS, 0.63 V, 100 °C
 ``capuchin_mmu_func_typ.lib``       the same at TT, 0.70 V, 25 °C
 ``capuchin_mmu_func_fast.lib``      the same at FF, 0.77 V, 0 °C
-``capuchin_mmu_shift_CORNER.lib``   the same three in the ``shift`` mode
-``capuchin_mmu_slow.spef``          parasitics of the routed block for the maximum RC corner
-``capuchin_mmu_fast.spef``          the same file for the minimum RC corner
+``capuchin_mmu_shift_slow.lib``     timing model of the ports in the ``shift`` mode, SS, 0.63 V, 100 °C
+``capuchin_mmu_shift_typ.lib``      the same at TT, 0.70 V, 25 °C
+``capuchin_mmu_shift_fast.lib``     the same at FF, 0.77 V, 0 °C
+``capuchin_mmu_slow.spef``          parasitics of the routed block for the slow corner
+``capuchin_mmu_fast.spef``          the same file under the name of the fast corner
 ``capuchin_mmu_MODE.sdc``           constraints of each mode (``func``, ``shift``), with the reference
                                     registers of the port budgets written out, in ps and fF
-``pin_order.txt``                   the pin order of section 2
+``pin_order.txt``                   the pin order of section 3
 ==================================  =====================================================================
 
 The library in each model file has the file's name, so a top can load a
@@ -417,7 +509,7 @@ the block's pin and include the insertion delay. With ideal clocks the
 timer takes that delay off again, so a top must time the block with
 propagated clocks. Its setup and hold checks include the block's derates
 (5%, and 10% on the macros), while its clock-to-output arcs do not, so a
-top applies its own cell derate to them. The port budgets of section 7
+top applies its own cell derate to them. The port budgets of section 8
 count from a reference register, so a top that times the model moves each
 input delay later, and each output delay earlier, by that register's
 clock arrival. The macros have a typical view only, which every corner
@@ -429,25 +521,60 @@ slow and fast corners, and do not differ by any RC corner.
 
 ``make check-views`` reads the abstract back in OpenROAD and checks its
 outline, its pins against the final DEF, the obstructions of every metal
-layer and the bands. It compares the abstract's pins with those of the
-final DEF, of the GDS (pin shapes on datatype 251 and labels on datatype 2
-of each metal) and of the committed pin order file, in name, layer, shape
-and direction, and routes the trial top of section 4. It then reads the three models of each mode in
+layer and the openings over the bands. It compares the abstract's pins
+with those of the final DEF, of the GDS (pin shapes on datatype 251 and
+labels on datatype 2 of each metal) and of the committed pin order file, in
+name, layer, shape and direction, and checks the order of the pin order
+file (``scripts/check_pins.py``). It routes the trial top of section 4
+(``scripts/trial_top.tcl``). It then reads the three models of each mode in
 OpenSTA, reports setup, hold and clock-to-output arcs of sampled ports at
 each corner, and checks that every clock-to-output is shorter at FF than
 at TT and shorter at TT than at SS.
 
 Last, each model is checked against the block it stands for, at each mode
-and corner. OpenSTA times the routed netlist with its SPEF and the same
-copy of the constraints as the model, and then a top that holds only the
-model, with the same port budgets. Both runs leave the ports undriven.
-For each interface (``ls0_``, ``ls1_``, ``mnt_``, ``wk_``, ``axi_``,
-``scan_`` and the two resets) the worst input and output setup and hold
-slacks of the two runs must agree within 5 ps. Each port is also compared
-on its own, and fails where it is timed in one run only or where the
-model shows more than 5 ps more slack than the block. The run of the
-block takes about a minute at each mode and corner, and ``make -j`` runs
-them side by side.
+and corner (``scripts/check_model_slack.tcl``). OpenSTA times the routed
+netlist with its SPEF and the same copy of the constraints as the model,
+and then a top that holds only the model, with the same port budgets. Both
+runs leave the ports undriven. For each interface (``ls0_``, ``ls1_``,
+``mnt_``, ``wk_``, ``axi_``, ``scan_`` and the two resets) the worst input
+and output setup and hold slacks of the two runs must agree within 5 ps.
+Each port is also compared on its own, and fails where it is timed in one
+run only or where the model shows more than 5 ps more slack than the
+block. The run of the block takes about a minute at each mode and corner,
+and ``make -j`` runs them side by side.
+
+In run 14 the checks of the abstract, of the pins in the four views and
+the pin order, the trial top and the corner order of the models passed.
+The model comparison failed on one interface. At SS the
+worst input setup slack of the ``wk_`` interface is 6.93 ps smaller in the
+model than in the block, in both modes, against the limit of 5 ps. The
+lines of the two reports are quoted below.
+
+::
+
+    FAIL   func_slow.wk_.input_setup           153.37    146.43      -6.93  wk_rsp_id[1], wk_rsp_id[1]
+    FAIL   shift_slow.wk_.input_setup         5659.10   5652.16      -6.93  wk_rsp_id[1], wk_rsp_id[1]
+
+The model is pessimistic there. The router's timer, which writes the
+models, takes the conditional arcs of an ``OA332x1`` cell on the path from
+``wk_rsp_id[1]`` about 5 to 7 ps slower than OpenSTA, the timer of the
+sign-off command and of the comparison, does. Timed on the routed block of
+run 14 at SS with both timers, that cell (``u_walker._3891_``) takes 63.2
+ps from ``A2`` to ``Y`` in the router's timer and 56.4 ps in OpenSTA, and
+the path's slack differs by the same 6.93 ps. The same interface differs by
+4.78 ps at TT and by 3.82 ps at FF, within the limit. A top that times the
+slow models therefore sees up to 6.93 ps less setup slack at
+``wk_rsp_id[1]`` than the block has. This is an open item of the views
+(section 11).
+
+On two other single ports the models are also more pessimistic than the
+timing of the block by more than 5 ps at SS, by 8.94 ps on the hold path
+of ``axi_arvalid`` and by 6.34 ps on that of ``mnt_req_valid``. On the
+first the router's timer takes an ``AO32x1`` cell (``u_axi._494_``) 8.3 ps
+faster than OpenSTA does (12.4 against 20.7 ps), which leaves less hold
+slack in the model. The cause on ``mnt_req_valid`` was not traced. These
+ports do not bind their interfaces, and the comparison of single ports
+lets a model show less slack than the block, so they pass.
 
 In the ``shift`` mode every clock gate's test enable is held at 1.
 OpenSTA then disables the gate's one arc that passes the rising clock
@@ -461,13 +588,19 @@ obstruction across the bands, a fast model that is the slow one renamed,
 typical ``shift`` models in which the setup arc of the binding reset input
 is 10 ps longer or that of the other reset input 10 ps shorter, an
 abstract without its M7 obstruction and an abstract with one pin moved. It
-passes only when each of them fails.
+passes only when each of them fails. It is not part of ``make signoff``
+and did not run in run 14. Run on the same views of commit e2f2023, it
+found all seven defects.
 
 11 Not checked
 ==============
 
-The items below were not checked in run 10.
+The items below were not checked in run 14, or failed there.
 
+* The timing models of the slow corner at the ``wk_`` inputs. Their input
+  setup slack is 6.93 ps smaller than that of the block, against the 5 ps
+  that ``make check-views`` allows, so that check fails (section 10). The
+  models are pessimistic there and have not been corrected.
 * No chip top has read the views. Only the trial top of section 4 has
   routed to the abstract.
 * Orientations other than R0, and the abstract without a ``SYMMETRY``
@@ -475,16 +608,14 @@ The items below were not checked in run 10.
 * The hand-off SPEF and SDC files themselves.
 * The macros' timing at SS and FF and their layouts. Their views are
   typical only, and DRC and LVS take them as black boxes.
-* DRC outside the 131 windows that the deck ran on, device extraction in
-  LVS, and antenna rules, which the kit does not define.
+* DRC outside the 131 of the die's 651 windows that the deck ran on,
+  device extraction in LVS, and antenna rules, which the kit does not
+  define.
 * The change of ``scan_en`` between the modes (section 9).
 * Dynamic IR drop and electromigration, for which the kit gives no current
   limits, and the drop of the chip's grid.
 * The density of the bank logic in the placed block.
-
-On a few single ports the models are more pessimistic than OpenSTA's
-timing of the block by more than 5 ps, because the router's timer, which
-wrote them, gives some cell arcs a longer delay (an AO32x1 on the
-``axi_arvalid`` hold path and an OA332x1 on the ``wk_rsp_id[1]`` setup
-path). These ports do not bind their interfaces, and ``make check-views``
-reports them without failing.
+* The distance of the farthest macro clock pin from the register mean,
+  which only the clock-tree stage estimates (section 6).
+* The hold slack of an input at an endpoint that has a worse hold path
+  from elsewhere, which the sign-off report does not keep (section 8).
