@@ -14,10 +14,13 @@ nothing else, to three reviewers who had no part in it. Each worked concrete
 cases through the design for one kind of failure: ordinary operation, limits
 with errors and mode changes, and budgets. Findings R1 to R9 came from that
 review. A second review of the corrected architecture added S1 and S2. N1
-and N2 were noted as open points rather than faults. M1 to M3 came from
-the protocol models and T1 from the testbench. The fixes below are
-part of the Capuchin-MMU specification, and the numbers in parentheses are
-its sections, or sections of the Capuchin-MMU interface where marked.
+and N2 were noted as open points rather than faults. M1 to M4 came from
+the protocol models and T1 from the testbench. L1 to L4 came from the
+layout runs that followed sign-off run 10 and from the trial top of the
+abstract, and V1 from the check of the timing models against the routed
+block. The fixes below are part of the Capuchin-MMU specification, and the
+numbers in parentheses are its sections, or sections of the Capuchin-MMU
+interface where marked.
 
 2 Findings
 ==========
@@ -27,18 +30,21 @@ below. Tests are runs of the testbench (``+test=NAME``), and the protocol
 models run with ``make model``. A status stays open until its covering test
 or run has passed.
 
-The statuses are those of sign-off run 10, a clean rebuild of commit
-2e87b67 through the whole sign-off command. In that run all 11 runs of the
-testbench passed on the RTL and on the synthesized and routed netlists,
-global routing after placement ended without overflow, hold was met at the
-fast corner, macro inputs included, and the static IR drop was 0.66% on
-VDD and 0.80% on VSS.
+The statuses are those of sign-off run 14, a clean rebuild of commit
+e2f2023 through ``make signoff``, whose sign-off command ended with
+SIGNOFF PASS. In that run all 12 runs of the testbench passed on the RTL
+and on the synthesized and routed netlists, ``walk_ids`` included, global
+routing after placement ended without overflow, hold was met at the fast
+corner, macro inputs included, and the static IR drop was 0.68% on VDD and
+0.82% on VSS. Of the project's own checks that followed, the placement,
+floorplan, scan shift and reset checks passed, and ``make check-views``
+failed on the model comparison of V1 alone.
 
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| ID  | Failing case                         | Severity | Fix                                  | Covered by              | Status in run 10         |
+| ID  | Failing case                         | Severity | Fix                                  | Covered by              | Status in run 14         |
 +=====+======================================+==========+======================================+=========================+==========================+
 | R1  | A miss is in flight when slbie       | High     | Each invalidation and configuration  | ``+test=races``,        | passed; models not in    |
-|     | removes its segment. It fills the    |          | write marks the requests in flight   | ``+test=maintenance``,  | run 10¹                  |
+|     | removes its segment. It fills the    |          | write marks the requests in flight   | ``+test=maintenance``,  | run 14¹                  |
 |     | ERAT after the slot is cleared, and  |          | that it touches as stale. A stale    | ``make model``          |                          |
 |     | later lookups hit the removed        |          | request installs nothing and         |                         |                          |
 |     | translation instead of faulting.     |          | restarts after the operation, and    |                         |                          |
@@ -52,10 +58,10 @@ VDD and 0.80% on VSS.
 |     | the hit's result instead deadlocks   |          | searched again after the miss is     |                         |                          |
 |     | when a tlbie removes its entry.      |          | answered (3.3).                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| R3  | After ``rst_n`` alone a new walk     | High     | One busy bit per walk id, cleared by | ``+test=resets``        | passed                   |
-|     | reuses the id of a walk still        |          | its response or by the power-on      |                         |                          |
-|     | outstanding, and the old response    |          | reset only. Ids are {toggle, port},  |                         |                          |
-|     | answers the new miss with the wrong  |          | and a response that no miss waits    |                         |                          |
+| R3  | After ``rst_n`` alone a new walk     | High     | One busy bit per walk id, cleared by | ``+test=resets``,       | passed; an id freed by a |
+|     | reuses the id of a walk still        |          | its response or by the power-on      | ``+test=walk_ids``, the | dropped response is      |
+|     | outstanding, and the old response    |          | reset only. Ids are {toggle, port},  | bench's walk-id reuse   | taken again 2 cycles     |
+|     | answers the new miss with the wrong  |          | and a response that no miss waits    | check                   | after it at the earliest |
 |     | page.                                |          | for is dropped (2.3, 4.7).           |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | R4  | A maintenance operation in progress  | High     | The pending operation and its source | ``+test=resets``        | passed                   |
@@ -97,7 +103,7 @@ VDD and 0.80% on VSS.
 |     | about 1,030 cycles against 600.      |          | cycles (7.1).                        |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | S1  | A lookup that misses the ERAT during | High     | A request that misses the ERAT while | ``+test=races``, ``make | passed; models not in    |
-|     | an slbie reads the SLB before the    |          | an operation is in progress does not | model``                 | run 10¹                  |
+|     | an slbie reads the SLB before the    |          | an operation is in progress does not | model``                 | run 14¹                  |
 |     | slot is cleared. After the           |          | use its SLB result. It is looked up  |                         |                          |
 |     | acknowledge it keeps that match,     |          | again in the ERAT and the SLB after  |                         |                          |
 |     | returns a translation for the        |          | the operation (3.1, 7.2).            |                         |                          |
@@ -107,12 +113,12 @@ VDD and 0.80% on VSS.
 | S2  | Back-to-back tlbie snoops for        | High     | tlbie_va and tlbie_lpid restart only | ``+test=races`` (tlbie  | passed, worst lookup 272 |
 |     | unrelated pages restart all misses   |          | the requests they match, and the     | stream with a check of  | cycles against the       |
 |     | and walks in flight, so neither port |          | maintenance port stays not ready for | lookup progress),       | bench's 400; models not  |
-|     | answers while the stream lasts.      |          | four cycles after each acknowledge,  | ``make model``          | in run 10¹               |
+|     | answers while the stream lasts.      |          | four cycles after each acknowledge,  | ``make model``          | in run 14¹               |
 |     |                                      |          | so waiting misses pass E1 (7.2,      |                         |                          |
 |     |                                      |          | 7.3).                                |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | M1  | Found by the protocol models: busy   | High     | mnt_busy stays 1 until the edge that | ``make model``,         | replay passed; models    |
-|     | fell when the structures were clean, |          | sets the acknowledge (7.2, 10).      | replayed in             | not in run 10¹           |
+|     | fell when the structures were clean, |          | sets the acknowledge (7.2, 10).      | replayed in             | not in run 14¹           |
 |     | so a lookup that read the SLB in the |          |                                      | ``+test=races``         |                          |
 |     | cycle an slbmte was accepted started |          |                                      |                         |                          |
 |     | a miss with the removed slot after   |          |                                      |                         |                          |
@@ -120,15 +126,23 @@ VDD and 0.80% on VSS.
 |     | the acknowledge.                     |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | M2  | Found by the protocol models: an     | Medium   | The acknowledge is never gated by    | ``make model``,         | replay passed; models    |
-|     | acknowledge set at the edge that     |          | the reset, and an operation accepted | replayed in             | not in run 10¹           |
+|     | acknowledge set at the edge that     |          | the reset, and an operation accepted | replayed in             | not in run 14¹           |
 |     | first samples rst_n low was lost     |          | at that edge is kept (2.2, 10).      | ``+test=races``         |                          |
 |     | where the port gated it with the     |          |                                      |                         |                          |
 |     | reset.                               |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| M3  | Found by the protocol models: a walk | Medium   | The id in the request register       | ``make model``,         | replay passed; models    |
-|     | id was chosen again while the same   |          | counts as busy (3.2, 10).            | replayed in             | not in run 10¹           |
-|     | id still waited in the walk request  |          |                                      | ``+test=races``         |                          |
-|     | register.                            |          |                                      |                         |                          |
+| M3  | Found by the protocol models: a walk | Medium   | The id in the request register       | ``make model``,         | replay and check passed; |
+|     | id was chosen again while the same   |          | counts as busy (3.2, 10).            | replayed in             | models not in run 14¹    |
+|     | id still waited in the walk request  |          |                                      | ``+test=races``, the    |                          |
+|     | register.                            |          |                                      | bench's walk-id reuse   |                          |
+|     |                                      |          |                                      | check                   |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| M4  | Found by the protocol models: with a | Note     | None needed. The register empties at | ``make model``, the     | passed; reuse after a    |
+|     | busy bit cleared at the response     |          | the edge after the handshake, and no | bench's walk-id reuse   | dropped response 2       |
+|     | handshake, a response still held in  |          | walk request on the id is registered | check in every run,     | cycles after the         |
+|     | the walker interface's input         |          | before that edge, so the rule is     | ``+test=walk_ids``,     | handshake, no cycle to   |
+|     | register could answer a new walk on  |          | kept (10).                           | ``make walk-id-defect`` | spare; models not in run |
+|     | the same id.                         |          |                                      |                         | 14¹                      |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | T1  | Found by the testbench: an slbmte    | Medium   | slbmte invalidates the whole ERAT    | ``+test=races``         | passed                   |
 |     | that writes a lower slot with a      |          | (7.1).                               |                         |                          |
@@ -136,38 +150,86 @@ VDD and 0.80% on VSS.
 |     | left ERAT entries of the higher slot |          |                                      |                         |                          |
 |     | answering after the acknowledge.     |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +5.8 ps at       |
+| L1  | Found in the layout runs: the pin    | Medium   | The outline is frozen and taken from | floorplan check         | passed; 764 pins in      |
+|     | placer chose pins for wire length    |          | the settings. Pins are placed by     | (``outline.frozen``,    | order, the same pin      |
+|     | alone, so bus bits were out of index |          | name from ordered groups, buses in   | ``pins.order``) with    | order file as committed  |
+|     | order, the lookup ports interleaved  |          | index order, on every fourth track,  | its defect layout, pin  |                          |
+|     | on the west edge, and the order and  |          | with groups 16 tracks apart (8.1,    | check of ``make         |                          |
+|     | the die could change with every      |          | 8.3).                                | check-views``           |                          |
+|     | synthesis.                           |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| L2  | Found in the layout runs: M5 straps  | Medium   | The M5 offset is chosen for the      | floorplan check         | passed, 0.468 µm at the  |
+|     | over the pin edges of the west way   |          | straps farthest from every macro     | (``grid.macro_pins``)   | nearest pin              |
+|     | macros of banks 0 and 2 left no room |          | signal pin, and the flow stops under | with its defect layout  |                          |
+|     | for the vias to the M4 stripes below |          | 0.2 µm. M8 and M9 straps are not     |                         |                          |
+|     | them (218 grid warnings in run 10).  |          | held clear (8.5).                    |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| L3  | Found in the layout runs: chains     | Medium   | Each clock gate's flip-flops follow  | hold buffers in the     | passed, 2,535 hold       |
+|     | stitched by place alone ran between  |          | each other in one chain, the groups  | routed block, scan      | buffers³; all 16 chains  |
+|     | gated clock branches that reach      |          | ordered by their centres (8.10).     | shift simulation,       | shifted                  |
+|     | their flip-flops up to 36 ps apart   |          | Chain lengths stay 901, 900 and 101. | floorplan check         |                          |
+|     | at the fast corner, so the routed    |          |                                      | (``scan.chains``)       |                          |
+|     | block of run 10 took 11,993 hold     |          |                                      |                         |                          |
+|     | buffers.                             |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| L4  | Found by the trial top: the          | Low      | The block's M7 keep-outs and the     | trial top of ``make     | passed, a bus on 1,578   |
+|     | abstract's M7 obstruction was drawn  |          | abstract's openings reach 0.088 µm   | check-views`` and its   | of 1,578 band tracks     |
+|     | flush with the bands and counts as   |          | past each band edge (8.4).           | defect abstracts        |                          |
+|     | wide metal, so the 14 band tracks    |          |                                      |                         |                          |
+|     | within 0.088 µm of a band edge could |          |                                      |                         |                          |
+|     | carry no bus.                        |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| V1  | Found by the model check: at SS the  | Low      | None yet. The models are pessimistic | model comparison of     | failed, open; 4.78 ps at |
+|     | ``wk_`` input setup slack of the     |          | there, so a top that times them sees | ``make check-views``    | TT and 3.82 ps at FF     |
+|     | ``func`` and ``shift`` models is     |          | less slack than the block has        |                         | pass                     |
+|     | 6.93 ps smaller than that of the     |          | (integration notes, section 10).     |                         |                          |
+|     | routed block, against 5 ps. The      |          |                                      |                         |                          |
+|     | router's timer, which writes the     |          |                                      |                         |                          |
+|     | models, takes an ``OA332x1`` on the  |          |                                      |                         |                          |
+|     | ``wk_rsp_id[1]`` path 6.8 ps slower  |          |                                      |                         |                          |
+|     | than OpenSTA.                        |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |
-|     | view and 8 ps of uncertainty), more  |          |                                      | at the fast corner)     | +7.5 ps, an estimate³    |
+|     | view and 8 ps of uncertainty), more  |          |                                      | at the fast corner)     | +10.6 ps, an estimate³   |
 |     | than a register beside the macro     |          |                                      |                         |                          |
 |     | gives, so macro input nets need hold |          |                                      |                         |                          |
 |     | padding.                             |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| N2  | The architecture gave no strap       | Note     | The straps are given, and the block  | power-grid and sign-off | passed, 0.66% VDD, 0.80% |
+| N2  | The architecture gave no strap       | Note     | The straps are given, and the block  | power-grid and sign-off | passed, 0.68% VDD, 0.82% |
 |     | widths or pitches, so the static IR  |          | keeps its own drop within 1.5% of    | runs in ``runs/``       | VSS against 2%, an       |
 |     | drop could not be recomputed.        |          | the supply (8.5, 8.6).               | (static IR)             | estimate⁴                |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 
-¹ ``make model`` is not part of a sign-off run, and run 10 did not run it.
+¹ ``make model`` is not part of a sign-off run, and run 14 did not run it.
 The model results are those of the Capuchin-MMU specification, section 10.
 The directed tests that replay the model counterexamples are part of
-``+test=races`` and passed in run 10.
+``+test=races`` and passed in run 14. The bench's walk-id reuse check runs
+in every run of the testbench. ``make walk-id-defect`` belongs to CI, not
+to a sign-off run. Its copy of the walker interface frees an id in the
+cycle that accepts the id's response, and the ``walk_ids`` run fails on it
+with the reuse check.
 
-² Run 10's placement ended its trial global route with no overflow, with the
-tightest spot at 119% of what detailed routing can fill and 2.4% of the die
-above 100%. Run 10 measured no density of the bank logic, and its records
-hold no density map, so the 60% limit of the fix is not confirmed there.
+² Run 14's placement ended its trial global route with no overflow, with the
+tightest spot at 119% of what detailed routing can fill and 3.4% of the die
+above 100% (run 10 had 2.4%). Run 14 measured no density of the bank
+logic, and its records hold no density map, so the 60% limit of the fix is
+not confirmed there.
 
-³ Hold at the fast corner was +5.8 ps at worst, on the input
-``ls0_req_ea[34]`` with its 0 ps minimum delay. The fast-corner hold report
-lists paths into the way macros from +7.5 ps. These paths rest on the
-macros' typical-only view, so their figures are estimates. Hold repair
-placed 11,993 hold buffers over the clock-tree, routing and ECO stages, far
-more than the 800 to 1,600 delay cells that the specification, section 8.8,
-estimates for the macro inputs alone.
+³ Hold at the fast corner was +8.2 ps at worst, on the input
+``axi_araddr[11]`` with its 0 ps minimum delay. The fast-corner timing
+report gives paths into the way macros from +10.6 ps. These paths rest on
+the macros' typical-only view, so their figures are estimates. Hold repair
+placed 2,535 hold buffers over the clock-tree, routing and ECO stages
+(instances named ``hold*`` in the final DEF), against 11,993 in run 10,
+where the scan chains crossed between gated branches (L3), and 2,068 in
+run 13. That is still more than the 800 to 1,600 delay cells that the
+specification, section 8.8, estimates for the macro inputs alone.
 
 ⁴ The drop is measured from the block's M9 pins at 0.70 V, where 2% is 14.0
-mV. Run 10 measured 4.63 mV on VDD and 5.62 mV on VSS, both at the LRU macro
-of bank 0, within the block's own share of 1.5%. The macro powers rest on
-the estimates of the requirements, so the drop is an estimate. Run 7 had
-measured 4.50% on the earlier grid.
+mV. Run 14 measured 4.78 mV on VDD, at the input buffer of
+``mnt_req_data[12]`` on the west core edge, and 5.71 mV on VSS, at the LRU
+macro of bank 0, within the block's own share of 1.5%. Run 10 had measured
+4.63 mV and 5.62 mV. The macro powers rest on the estimates of the
+requirements, so the drop is an estimate. Run 7 had measured 4.50% on the
+earlier grid.
