@@ -19,8 +19,7 @@ Every figure of these notes comes from sign-off run 14, a clean rebuild of
 commit e2f2023 that ended with SIGNOFF PASS, unless the text names another
 source. The project's own checks, which ``make signoff`` runs after the
 command, passed except the comparison of the timing models with the routed
-block in ``make check-views`` (section 10), so run 14 does not sign the
-design off. The slow corner is SS at 0.63 V and 100 °C, the typical corner
+block in ``make check-views`` (section 10), which stays open. The slow corner is SS at 0.63 V and 100 °C, the typical corner
 TT at 0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures
 that rest on the macros' typical-only timing views or on the estimated
 macro powers are marked as estimates.

@@ -1114,9 +1114,10 @@ pipeline model              136,523      44 s    no error
 pipeline model, progress    718          1 s     no error
 ==========================  ===========  ======  =========
 
-The first runs found four faults in the rules as first written. Each changed
-the rules of section 7, and each is replayed by a directed test of the
-testbench's ``races`` run.
+The first runs found four faults in the rules as first written. The first
+three changed the rules of section 7, and the fourth was kept, as its item
+says. Each is replayed by a directed test of the testbench's ``races`` or
+``walk_ids`` run.
 
 1. ``mnt_busy`` fell when the structures were clean, before the
    acknowledge. A lookup that read the SLB in the cycle in which an slbmte
