@@ -17,7 +17,8 @@ and ``aclk``. The chip sees it through the views of section 10.
 
 Every figure of these notes comes from sign-off run 14, a clean rebuild of
 commit e2f2023 that ended with SIGNOFF PASS, unless the text names another
-source. The project's own checks, which ``make signoff`` runs after the
+source. Release 1.0 is commit 082c61d, and its release run 15 rebuilt the
+same layout, byte for byte, with the same figures. The project's own checks, which ``make signoff`` runs after the
 command, passed except the comparison of the timing models with the routed
 block in ``make check-views`` (section 10), which stays open. The slow corner is SS at 0.63 V and 100 °C, the typical corner
 TT at 0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures

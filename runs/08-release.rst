@@ -2,9 +2,12 @@
 .. 08-release.rst  Sign-off of the release candidate and release 1.0
 .. ------------------------------------------------------------------
 
-==================================================
-Run 14: sign-off of the release candidate e2f2023
-==================================================
+==========================================
+Runs 14 and 15: sign-off of release 1.0
+==========================================
+
+1 Run 14, the release candidate e2f2023
+=======================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 e2f2023 with an empty build folder, on 8 threads, in 29 minutes: 3 for the
@@ -73,3 +76,29 @@ model as built (6.93 ps), a model written by the sign-off timer (10 to 37
 ps on every interface, so far worse), and the same input transition of 10
 or 20 ps on every port in both runs (no change). The check is kept as it
 stands, and the item stays open. The model errs on the pessimistic side.
+
+2 Run 15, release 1.0 from a clean clone
+========================================
+
+Release 1.0 is commit 082c61d, which adds to e2f2023 the records and
+documents of run 14, the renewed ``runs/signoff.csv`` and the comparison
+of the committed pin order with the one just built (``[[rebuilt]]``). The
+sign-off command does not record figures in a release run, so a first try
+with both ``--release`` and ``--record`` stopped at once with a
+configuration error, and the record stands from run 14.
+``make signoff SIGNOFF_FLAGS=--release`` then ran on a fresh clone of
+082c61d with an empty build folder, and the sign-off command ended:
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+The ``record`` check found every main figure equal to run 14's, and the
+``rebuilt`` check found the committed pin order equal to the built one.
+The routed DEF is equal, byte for byte, to run 14's, so every figure of the
+record of run 14 holds for the release. The own checks ran as in run 14
+and ended the same way: all passed but the comparison of the models with
+the block, at the ``wk_`` input setup at SS (6.93 ps against 5 ps), so
+``make signoff`` ended with ``own checks failed: check-views``. That item
+stays open (``doc/release.rst``, section 4).

@@ -12,16 +12,18 @@ and the integration notes in `doc/integration.rst`.
 
 ![Routed block](doc/layout.png)
 
-The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit e2f2023 ended `SIGNOFF PASS capuchin_mmu: 28 passed`
-(sign-off run 14 in `runs/`). Of the project's own checks that follow it,
-all passed but one comparison of the timing models with the routed block,
-which is open (below). Release 1.0 is made from this state; its release run
-and note are in `runs/` and `doc/release.rst` once made.
+**Release 1.0 is commit 082c61d** (`doc/release.rst`). Sign-off run 15,
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit,
+ended `SIGNOFF PASS capuchin_mmu: 30 passed` with the release bars, and
+its figures and routed layout equal those of run 14, which recorded them
+(`runs/08-release.rst`). Of the project's own checks that follow it, all
+passed but one comparison of the timing models with the routed block,
+which is open (below). The picture above is the routed block of that run.
 
 ## Targets and results
 
-Every figure comes from sign-off run 14, a clean clone of commit e2f2023
+Every figure comes from sign-off run 15 of release 1.0, commit 082c61d,
+whose figures equal those that run 14 recorded from commit e2f2023
 (`runs/08-release.rst`, `runs/signoff.csv`), unless a row names another
 source. The testbench figures are those of the same run's `bench` check.
 
@@ -51,7 +53,7 @@ source. The testbench figures are those of the same run's `bench` check.
 RTL freeze is declared at commit 2e87b67, and the outline is frozen in the
 flow settings and the locked limits: the die is 302.616 x 203.310 µm, the
 core 298.296 x 198.990 µm, with 50,312 synthesized cells and 59,307 placed
-cells of all kinds in run 14. From here an RTL change needs a reason from a
+cells of all kinds in runs 14 and 15. From here an RTL change needs a reason from a
 report, a review or a failing test.
 
 Done: the specification, interface, review table and integration notes;
