@@ -59,9 +59,9 @@ release bars, ended as below.
     SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
     levels, faults
 
-Its figures are equal, digit for digit, to those that run 14 recorded in
-``runs/signoff.csv``, and its routed DEF is equal to that of run 14. The project's
-own checks followed. The placement and supply check, the floorplan and
+The 22 figures of its record are equal, digit for digit, to those that
+run 14 recorded in ``runs/signoff.csv``, and its routed DEF is equal to
+that of run 14. The project's own checks followed. The placement and supply check, the floorplan and
 scan check, the abstract and pin checks, the corner order of the six
 models, the trial top, the scan shift simulation through all 16 chains and
 the four-state reset check of the RTL and of the routed netlist passed.
