@@ -8,6 +8,7 @@ SYNTHESIS        = gatesyn tools/synth.tcl
 # Floorplan, placement, repair and reports
 LAYOUT           = laypnr -exit
 LAYOUT_HOOK      = tools/hooks/load.tcl
+VIEW_HOOK        = tools/hooks/views.tcl
 
 # Pictures and the floorplan check read DEF in OpenROAD itself
 VIEWER           = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
