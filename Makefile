@@ -178,7 +178,7 @@ VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN
 # $(call view_session,VARIABLES)
 define view_session
 mkdir -p $(VIEWS)
-THREADS=$(THREADS) CHECKPOINT=$(FINAL).odb SPEF_FILE=$(FINAL).spef VIEW_FILE=$@ $(1) \
+THREADS=$(THREADS) CHECKPOINT=$(FINAL).odb SPEF_FILE=$(FINAL).spef VIEW_FILE=$@ VIEW_HOOK=$(VIEW_HOOK) $(1) \
     $(LAYOUT) flow/views.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 endef
 
@@ -197,7 +197,7 @@ $(VIEWS)/%_model.sdc: constraints/%.sdc
 
 # $(call model_rule,MODE,CORNER)
 define model_rule
-$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(VIEWS)/$(1)_model.sdc
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(VIEWS)/$(1)_model.sdc $(VIEW_HOOK)
 	$$(call view_session,VIEW=liberty MODE=$(1) CORNER=$(2) SDC_FILE=$(VIEWS)/$(1)_model.sdc)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))

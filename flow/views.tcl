@@ -8,6 +8,11 @@ source $flow_dir/settings.tcl
 
 set_thread_count $::env(THREADS)
 
+# Timer settings of the tool at hand, where make names a file of them
+if {[info exists ::env(VIEW_HOOK)]} {
+    source $::env(VIEW_HOOK)
+}
+
 set view      $::env(VIEW)
 set view_file $::env(VIEW_FILE)
 
