@@ -38,7 +38,9 @@ routing after placement ended without overflow, hold was met at the fast
 corner, macro inputs included, and the static IR drop was 0.68% on VDD and
 0.82% on VSS. Of the project's own checks that followed, the placement,
 floorplan, scan shift and reset checks passed, and ``make check-views``
-failed on the model comparison of V1 alone.
+failed on the model comparison of V1 alone. Release run 16 of commit
+ee17f07, with the fix of V1, rebuilt the same layout with the same figures
+and passed every own check.
 
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | ID  | Failing case                         | Severity | Fix                                  | Covered by              | Status in run 14         |
@@ -179,15 +181,17 @@ failed on the model comparison of V1 alone.
 |     | within 0.088 µm of a band edge could |          |                                      |                         |                          |
 |     | carry no bus.                        |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| V1  | Found by the model check: at SS the  | Low      | None yet. The models are pessimistic | model comparison of     | failed, open; 4.78 ps at |
-|     | ``wk_`` input setup slack of the     |          | there, so a top that times them sees | ``make check-views``    | TT and 3.82 ps at FF     |
-|     | ``func`` and ``shift`` models is     |          | less slack than the block has        |                         | pass                     |
-|     | 6.93 ps smaller than that of the     |          | (integration notes, section 10).     |                         |                          |
-|     | routed block, against 5 ps. The      |          |                                      |                         |                          |
-|     | router's timer, which writes the     |          |                                      |                         |                          |
-|     | models, takes an ``OA332x1`` on the  |          |                                      |                         |                          |
-|     | ``wk_rsp_id[1]`` path 6.8 ps slower  |          |                                      |                         |                          |
-|     | than OpenSTA.                        |          |                                      |                         |                          |
+| V1  | Found by the model check: in run 14  | Low      | The models are written with the      | model comparison of     | failed in run 14; passed |
+|     | at SS the ``wk_`` input setup slack  |          | router's timer taking such inputs    | ``make check-views``    | in release run 16, every |
+|     | of the ``func`` and ``shift`` models |          | one by one, as the sign-off timer    |                         | port within 0.88 ps      |
+|     | was 6.93 ps smaller than that of the |          | does (integration notes, section     |                         |                          |
+|     | routed block, against 5 ps, and      |          | 10).                                 |                         |                          |
+|     | single ports differed by up to 8.94  |          |                                      |                         |                          |
+|     | ps. The router's timer, which writes |          |                                      |                         |                          |
+|     | the models, took the inputs of an    |          |                                      |                         |                          |
+|     | ``OA332x1`` that carry one signal as |          |                                      |                         |                          |
+|     | switching together, and OpenSTA one  |          |                                      |                         |                          |
+|     | by one.                              |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

@@ -17,10 +17,12 @@ and ``aclk``. The chip sees it through the views of section 10.
 
 Every figure of these notes comes from sign-off run 14, a clean rebuild of
 commit e2f2023 that ended with SIGNOFF PASS, unless the text names another
-source. Release 1.0 is commit 082c61d, and its release run 15 rebuilt the
-same layout, byte for byte, with the same figures. The project's own checks, which ``make signoff`` runs after the
-command, passed except the comparison of the timing models with the routed
-block in ``make check-views`` (section 10), which stays open. The slow corner is SS at 0.63 V and 100 °C, the typical corner
+source. In run 14 the project's own checks, which ``make signoff`` runs
+after the command, passed except the comparison of the timing models with
+the routed block (section 10). Release 1.0 is commit ee17f07, which writes
+the views with the router's timer set as section 10 gives. Its release run
+16 rebuilt the same layout, byte for byte, with the same figures, and passed
+every own check. The slow corner is SS at 0.63 V and 100 °C, the typical corner
 TT at 0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures
 that rest on the macros' typical-only timing views or on the estimated
 macro powers are marked as estimates.
@@ -544,37 +546,21 @@ block. The run of the block takes about a minute at each mode and corner,
 and ``make -j`` runs them side by side.
 
 In run 14 the checks of the abstract, of the pins in the four views and
-the pin order, the trial top and the corner order of the models passed.
-The model comparison failed on one interface. At SS the
-worst input setup slack of the ``wk_`` interface is 6.93 ps smaller in the
-model than in the block, in both modes, against the limit of 5 ps. The
-lines of the two reports are quoted below.
-
-::
-
-    FAIL   func_slow.wk_.input_setup           153.37    146.43      -6.93  wk_rsp_id[1], wk_rsp_id[1]
-    FAIL   shift_slow.wk_.input_setup         5659.10   5652.16      -6.93  wk_rsp_id[1], wk_rsp_id[1]
-
-The model is pessimistic there. The router's timer, which writes the
-models, takes the conditional arcs of an ``OA332x1`` cell on the path from
-``wk_rsp_id[1]`` about 5 to 7 ps slower than OpenSTA, the timer of the
-sign-off command and of the comparison, does. Timed on the routed block of
-run 14 at SS with both timers, that cell (``u_walker._3891_``) takes 63.2
-ps from ``A2`` to ``Y`` in the router's timer and 56.4 ps in OpenSTA, and
-the path's slack differs by the same 6.93 ps. The same interface differs by
-4.78 ps at TT and by 3.82 ps at FF, within the limit. A top that times the
-slow models therefore sees up to 6.93 ps less setup slack at
-``wk_rsp_id[1]`` than the block has. This is an open item of the views
-(section 11).
-
-On two other single ports the models are also more pessimistic than the
-timing of the block by more than 5 ps at SS, by 8.94 ps on the hold path
-of ``axi_arvalid`` and by 6.34 ps on that of ``mnt_req_valid``. On the
-first the router's timer takes an ``AO32x1`` cell (``u_axi._494_``) 8.3 ps
-faster than OpenSTA does (12.4 against 20.7 ps), which leaves less hold
-slack in the model. The cause on ``mnt_req_valid`` was not traced. These
-ports do not bind their interfaces, and the comparison of single ports
-lets a model show less slack than the block, so they pass.
+the pin order, the trial top and the corner order of the models passed,
+and the model comparison failed on one interface. At SS the worst input
+setup slack of the ``wk_`` interface was 6.93 ps smaller in the model than
+in the block, in both modes, against the limit of 5 ps, and single ports
+differed by up to 8.94 ps (the hold of ``axi_arvalid``). The router's
+timer, which writes the models, times the inputs of a gate that carry one
+signal as switching together, and so took the conditional arcs of an
+``OA332x1`` cell on the path from ``wk_rsp_id[1]`` (``u_walker._3891_``,
+63.2 against 56.4 ps from ``A2`` to ``Y`` at SS) slower than OpenSTA, the
+timer of the sign-off command and of the comparison, which takes them one
+by one. The models are now written with the router's timer set to take
+them one by one too, as sign-off does. On the same routed block every
+interface then agrees within 0.88 ps at each mode and corner, and every
+single port within 0.88 ps (``mnt_req_ready`` setup at SS), so the
+comparison passes. Release run 16 built and checked the views so.
 
 In the ``shift`` mode every clock gate's test enable is held at 1.
 OpenSTA then disables the gate's one arc that passes the rising clock
@@ -595,12 +581,12 @@ found all seven defects.
 11 Not checked
 ==============
 
-The items below were not checked in run 14, or failed there.
+The items below were not checked in the release.
 
-* The timing models of the slow corner at the ``wk_`` inputs. Their input
-  setup slack is 6.93 ps smaller than that of the block, against the 5 ps
-  that ``make check-views`` allows, so that check fails (section 10). The
-  models are pessimistic there and have not been corrected.
+* The timing models follow the sign-off timer and take the inputs of a gate
+  that carry one signal one by one. The router's own timing takes them as
+  switching together, which is up to 7 ps slower on some complex gates,
+  and a top that cares for that effect must time the block flat.
 * No chip top has read the views. Only the trial top of section 4 has
   routed to the abstract.
 * Orientations other than R0, and the abstract without a ``SYMMETRY``

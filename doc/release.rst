@@ -9,12 +9,12 @@ Capuchin-MMU release 1.0
 1 Release
 =========
 
-Release 1.0 of Capuchin-MMU is commit 082c61d. It is the data-side address
+Release 1.0 of Capuchin-MMU is commit ee17f07. It is the data-side address
 translation unit of one core, hardened as the flat ASAP7 block
 ``capuchin_mmu`` at 900 MHz: two lookup ports, a 28-entry ERAT, a 32-entry
 SLB, a 4,096-entry translation array in 16 SRAM macros with four
 pseudo-LRU register files, a walker port, a maintenance port and AXI4-Lite
-registers. Sign-off run 15 signed it off from a clean clone of that commit.
+registers. Sign-off run 16 signed it off from a clean clone of that commit.
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the block from synthesis
 to GDS and its views, ran the sign-off command with its release bars, and
 then ran the project's own checks. The release bars hold the run's figures
@@ -51,7 +51,7 @@ checks it.
 2 Sign-off
 ==========
 
-Run 15 took 29 minutes on 8 threads. The sign-off command, with its
+Run 16 took 29 minutes on 8 threads. The sign-off command, with its
 release bars, ended as below.
 
 ::
@@ -65,17 +65,17 @@ that of run 14. The project's own checks followed. The placement and supply chec
 scan check, the abstract and pin checks, the corner order of the six
 models, the trial top, the scan shift simulation through all 16 chains and
 the four-state reset check of the RTL and of the routed netlist passed.
-The comparison of the models with the routed block failed at one
-interface, as in run 14 (section 4).
+So did the comparison of the six models with the routed block, in which
+every port agreed within 0.88 ps.
 
 3 Targets
 =========
 
-The targets of the requirements and the figures of run 15 are listed
+The targets of the requirements and the figures of run 16 are listed
 below. Figures that rest on the macros' typical-only views are estimates.
 
 =========================================  ====================================  ==========================================
-Target                                     Limit                                 Run 15
+Target                                     Limit                                 Run 16
 =========================================  ====================================  ==========================================
 Core clock at SS, 0.63 V, 100 °C           900 MHz, 33 ps setup uncertainty      setup slack +123.8 ps
 Hold at FF, 0.77 V, 0 °C                   8 ps hold uncertainty                 hold slack +8.2 ps
@@ -94,7 +94,7 @@ Cell count                                 about 50,000                         
 Scan                                       full scan, 16 chains                  13,606 flip-flops, shift passes
 DRC and LVS                                no error beyond a stock block's       0, pass
 Coverage and mutants                       90%, 85% and 70%                      98.8% and 97.9%, 30 of 30, 20 of 20
-Timing models                              each interface within 5 ps            open: ``wk_`` input setup 6.93 ps at SS
+Timing models                              each interface within 5 ps            every port within 0.88 ps
 =========================================  ====================================  ==========================================
 
 4 Known limits
@@ -102,18 +102,18 @@ Timing models                              each interface within 5 ps           
 
 The items below are open or were not checked in this release.
 
-* The timing models agree with the routed block within 1.1 ps on every
-  interface but the ``wk_`` input setup, where the model is 3.82, 4.78 and
-  6.93 ps pessimistic at FF, TT and SS. The model writer's timer takes the
-  conditional arcs of an ``OA332x1`` cell on the ``wk_rsp_id[1]`` path
-  about 7 ps slower at SS than the sign-off timer. The check fails at SS
-  and stays in as it is.
+* The timing models follow the sign-off timer, which takes the inputs of
+  a gate that carry one signal one by one. The router's own timing takes
+  them as switching together, up to 7 ps slower on some complex gates.
+  Run 15, the first release run (commit 082c61d), failed the model check
+  at the ``wk_`` input setup for that reason, and the record of runs 14 to
+  16 gives the change that followed.
 * Timing and power that touch the macros rest on their typical-only
   views, and the IR drop on the power that the requirements give them.
 * The two SPEF views are one extraction, because the kit's rules hold one
   RC corner.
 * The input hold slack is thin: +8.2 ps at FF with the constraints'
-  drivers, and +6.6 ps (``axi_araddr[11]``) in the models with undriven
+  drivers, and +6.8 ps (``axi_araddr[11]``, FF) in the models with undriven
   ports. A chip top
   that adds delay differences at the ports must check hold with the
   models or flat.

@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 ==========================================
-Runs 14 and 15: sign-off of release 1.0
+Runs 14 to 16: sign-off of release 1.0
 ==========================================
 
 1 Run 14, the release candidate e2f2023
@@ -77,17 +77,18 @@ ps on every interface, so far worse), and the same input transition of 10
 or 20 ps on every port in both runs (no change). The check is kept as it
 stands, and the item stays open. The model errs on the pessimistic side.
 
-2 Run 15, release 1.0 from a clean clone
-========================================
+2 Run 15, the first release run
+===============================
 
-Release 1.0 is commit 082c61d, which adds to e2f2023 the records and
+Commit 082c61d adds to e2f2023 the records and
 documents of run 14, the renewed ``runs/signoff.csv`` and the comparison
 of the committed pin order with the one just built (``[[rebuilt]]``). The
 sign-off command does not record figures in a release run, so a first try
 with both ``--release`` and ``--record`` stopped at once with a
 configuration error, and the record stands from run 14.
 ``make signoff SIGNOFF_FLAGS=--release`` then ran on a fresh clone of
-082c61d with an empty build folder, and the sign-off command ended:
+082c61d with an empty build folder, in 29 minutes, and the sign-off command
+ended:
 
 ::
 
@@ -100,5 +101,48 @@ The routed DEF is equal, byte for byte, to run 14's, so every figure of the
 record of run 14 holds for the release. The own checks ran as in run 14
 and ended the same way: all passed but the comparison of the models with
 the block, at the ``wk_`` input setup at SS (6.93 ps against 5 ps), so
-``make signoff`` ended with ``own checks failed: check-views``. That item
-stays open (``doc/release.rst``, section 4).
+``make signoff`` ended with ``own checks failed: check-views``, and the
+commit was not released.
+
+3 The timing models
+===================
+
+The cause of the model miss lay in how the two timers take the inputs of a
+gate that carry one signal. On the ``wk_rsp_id[1]`` path an ``INVx2``
+drives inputs of an ``OA332x1`` that carry the same signal. The router's
+timer, which writes the models, times such inputs as switching together,
+and gave the cell 63.2 ps from ``A2`` to ``Y`` at SS. OpenSTA, the timer of
+the sign-off command and of the comparison, takes them one by one and gave
+56.4 ps. The tool's setting for this is ``set_joint_inputs``, which the
+views are now written with at 0 (``tools/hooks/views.tcl``, commit
+ee17f07). The layout itself and its repair keep the router's default.
+
+With the new models, on the routed block of run 14 in the working folder,
+every interface and every single port of both modes and three corners
+agreed within 0.88 ps, against 6.93 ps at the ``wk_`` interface and 8.94 ps
+on single ports before. The seven defect cases of ``make
+check-views-defects`` were still found.
+
+4 Run 16, release 1.0
+=====================
+
+Release 1.0 is commit ee17f07. ``make signoff SIGNOFF_FLAGS=--release`` ran
+on a fresh clone of it with an empty build folder, in 29 minutes, and
+the sign-off command ended:
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+The ``record`` check found every main figure equal to run 14's, and the
+routed DEF is equal to run 14's, byte for byte. Every own check then
+passed, and ``make signoff`` ended with ``own checks passed: check-placed
+check-floorplan check-views scan-shift reset-check``. The model comparison
+printed ``all comparisons within 5.0 ps`` for each mode and corner, the
+largest difference of a single port being 0.88 ps (``mnt_req_ready``
+setup at SS).
+
+The same tree had passed the same run once before, in 26 minutes with the
+same verdict, under a commit whose parent's message was then reworded. That
+commit is not in the history, so the run was made again on ee17f07.

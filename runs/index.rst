@@ -32,6 +32,7 @@ last column.
 13  sign-off            b279070      +143.9     0        +6.6       0         0        9,968        ``07-pins-grid-clock.rst``
 14  sign-off            e2f2023      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
 15  release sign-off    082c61d      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
+16  release sign-off    ee17f07      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -42,8 +43,10 @@ routing, IR and DRC measured no timing.
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
 failed only the ``record`` check against run 10's figures. Run 14 signed
-off the release candidate from a clean clone and recorded its figures, and
-run 15 signed off release 1.0 with the release bars.
+off the release candidate from a clean clone and recorded its figures. Run
+15 passed the release bars on commit 082c61d, whose timing models then
+failed the project's own check, and run 16 signed off release 1.0, commit
+ee17f07.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

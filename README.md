@@ -12,17 +12,16 @@ and the integration notes in `doc/integration.rst`.
 
 ![Routed block](doc/layout.png)
 
-**Release 1.0 is commit 082c61d** (`doc/release.rst`). Sign-off run 15,
+**Release 1.0 is commit ee17f07** (`doc/release.rst`). Sign-off run 16,
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit,
 ended `SIGNOFF PASS capuchin_mmu: 30 passed` with the release bars, and
-its figures and routed layout equal those of run 14, which recorded them
-(`runs/08-release.rst`). Of the project's own checks that follow it, all
-passed but one comparison of the timing models with the routed block,
-which is open (below). The picture above is the routed block of that run.
+every own check that follows it passed. Its figures and routed layout
+equal those of run 14, which recorded them (`runs/08-release.rst`). The
+picture above is the routed block of that run.
 
 ## Targets and results
 
-Every figure comes from sign-off run 15 of release 1.0, commit 082c61d,
+Every figure comes from sign-off run 16 of release 1.0, commit ee17f07,
 whose figures equal those that run 14 recorded from commit e2f2023
 (`runs/08-release.rst`, `runs/signoff.csv`), unless a row names another
 source. The testbench figures are those of the same run's `bench` check.
@@ -46,14 +45,14 @@ source. The testbench figures are those of the same run's `bench` check.
 | Scan | full scan, 16 chains | 13,606 flops in 16 chains; shift simulation passes on the routed netlist | met |
 | DRC, LVS | no error beyond a stock block's | 0, pass | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.8%, 97.9%; 30 of 30, 20 of 20 | met |
-| Timing models | each interface within 5 ps of the block | within 1.1 ps on every interface but the `wk_` input setup: 3.82, 4.78 and 6.93 ps at FF, TT and SS (`make check-views`) | open at SS |
+| Timing models | each interface within 5 ps of the block | every port within 0.88 ps, both modes, three corners (`make check-views`) | met |
 
 ## Status
 
 RTL freeze is declared at commit 2e87b67, and the outline is frozen in the
 flow settings and the locked limits: the die is 302.616 x 203.310 µm, the
 core 298.296 x 198.990 µm, with 50,312 synthesized cells and 59,307 placed
-cells of all kinds in runs 14 and 15. From here an RTL change needs a reason from a
+cells of all kinds in runs 14 to 16. From here an RTL change needs a reason from a
 report, a review or a failing test.
 
 Done: the specification, interface, review table and integration notes;
@@ -67,16 +66,12 @@ modes at three corners, netlist, SPEF, SDC) and their checks (`make
 check-views`: abstract, pins in every view, a routed trial top and the
 models against the block).
 
-Open: nothing is pending for sign-off (`signoff/pending` does not exist).
-One own check fails: the timing model's worst input setup slack of the
-`wk_` interface at SS is 6.93 ps below the block's, against a bound of 5
-ps, in `func` and `shift`. The model writer's timer takes the conditional
-arcs of an `OA332x1` cell on the `wk_rsp_id[1]` path 5 to 7 ps slower
-than the sign-off timer, so the model is pessimistic there. Known
-weaknesses are listed where they arise (`doc/integration.rst`,
-`doc/design_review.rst`): the thin input hold margin at the ports, M8 and
-M9 straps over the macros' pin edges, timing and power that rest on
-typical-only macro views, and views that no chip top has read.
+Open: nothing is pending for sign-off (`signoff/pending` does not exist),
+and every own check passes. Known weaknesses are listed where they arise
+(`doc/release.rst`, `doc/integration.rst`, `doc/design_review.rst`): the
+thin input hold margin at the ports, M8 and M9 straps over the macros'
+pin edges, timing and power that rest on typical-only macro views, and
+views that no chip top has read.
 
 The block is one flat level, so no flat timing across a hierarchy is needed.
 
