@@ -34,8 +34,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # Mode
 # ------------------------------------------------------------------
 
-# Scan enable is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free in this mode, because the tester switches it
+# between shift and capture on the shift clock. Its setup and hold at
+# every scan flop and clock gate test enable are then timed, under the
+# budget of the other core ports below.
 
 # ------------------------------------------------------------------
 # Drivers and loads
