@@ -14,13 +14,13 @@ nothing else, to three reviewers who had no part in it. Each worked concrete
 cases through the design for one kind of failure: ordinary operation, limits
 with errors and mode changes, and budgets. Findings R1 to R9 came from that
 review. A second review of the corrected architecture added S1 and S2. N1
-and N2 were noted as open points rather than faults. M1 to M4 came from
-the protocol models and T1 from the testbench. L1 to L4 came from the
-layout runs that followed sign-off run 10 and from the trial top of the
-abstract, and V1 from the check of the timing models against the routed
-block. The fixes below are part of the Capuchin-MMU specification, and the
-numbers in parentheses are its sections, or sections of the Capuchin-MMU
-interface where marked.
+and N2 were noted as open points rather than faults. M1 to M4 came from the
+protocol models and T1 from the testbench. L1 to L4 came from the layout
+runs that followed sign-off run 10 and from the trial top of the abstract,
+and V1 from the check of the timing models against the routed block. D1 is a
+fault of release 1.0 that release 1.1 fixes. The fixes below are part of the
+Capuchin-MMU specification, and the numbers in parentheses are its sections,
+or sections of the Capuchin-MMU interface where marked.
 
 2 Findings
 ==========
@@ -192,6 +192,16 @@ and passed every own check.
 |     | ``OA332x1`` that carry one signal as |          |                                      |                         |                          |
 |     | switching together, and OpenSTA one  |          |                                      |                         |                          |
 |     | by one.                              |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| D1  | Release 1.0 with an armed refill     | Medium   | Release 1.1 clears ARM only when the | ``+test=parity``, its   | not in run 14; open      |
+|     | dropped. Two misses to one page      |          | injected refill is written. Each     | directed case "armed    | until release 1.1's      |
+|     | refill the array, and the first      |          | bank reports the outcome of a refill | refill dropped"         | parity run passes        |
+|     | refill is written with correct       |          | in its second cycle, one injection   |                         |                          |
+|     | parity. ARM is then set, and the     |          | is in flight at a time, and a write  |                         |                          |
+|     | second refill for the page is        |          | of INJECT starts an arming that an   |                         |                          |
+|     | dropped because its set holds the    |          | earlier injection does not clear     |                         |                          |
+|     | entry. ARM clears and no corrupt     |          | (3.4, interface 5.4).                |                         |                          |
+|     | entry is ever written.               |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

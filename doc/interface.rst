@@ -272,7 +272,7 @@ registers are listed below.
 |        |          | 14:7 | R      | 0     | SET of the probe, 0 for a walker response          |
 +--------+----------+------+--------+-------+----------------------------------------------------+
 | 0x00C  | INJECT   | 0    | RW     | 0     | ARM, corrupt the next refill. Clears itself once   |
-|        |          |      |        |       | applied.                                           |
+|        |          |      |        |       | the corrupted entry is written (section 5.4).      |
 +--------+----------+------+--------+-------+----------------------------------------------------+
 |        |          | 3:1  | RW     | 0     | GROUP, the parity bit to invert                    |
 +--------+----------+------+--------+-------+----------------------------------------------------+
@@ -317,17 +317,79 @@ detected while the ``aclk`` domain is in reset are lost.
 5.4 Error injection
 -------------------
 
-With ARM set, the first refill that a bank grants after the ``clk`` domain
-sees ARM is written with parity bit GROUP (entry bit 2 + GROUP) inverted,
-and ARM then clears. The lookup that caused the refill and the ERAT entry
-are not affected, because the ERAT is filled from the checked walker entry.
-If that refill is dropped because its set already holds the entry, no
-corrupt entry is written and ARM still clears. A write to INJECT while ARM
-is 1 may change the pending injection or not. To reach the array check, the
-ERAT entry must be removed without touching the array (for example by a
-write of LPID with its current value). The next lookup of that page then
-finds the way with bad parity, logs it with SOURCE = 1, clears the way and
-walks again.
+INJECT writes one array entry with a wrong parity bit, so that software can
+exercise the parity check of array probes. GROUP selects the parity bit to
+invert, which is entry bit 2 + GROUP. This section describes release 1.1.
+Edge G is the ``clk`` edge at which a bank grants a refill. The bank compares
+the refill with its set at edge G+1 and writes the entry into the way macro
+at edge G+2, or drops it at that edge because the set already holds the
+entry. The refill of a walk response accepted at edge R is granted at edge
+R+2 at the earliest (specification, section 3.4).
+
+With ARM = 1, the first refill granted while no injection is in flight, and
+while the completion of an earlier injection is not still on its way to the
+``aclk`` domain, takes the injection. It is granted with parity bit GROUP
+inverted, with GROUP as it stood before edge G. The injection is then in
+flight from edge G to edge G+2. Every other refill granted in that time, in
+any bank, is written with correct parity. When the injected refill is
+written at edge G+2, the array holds one entry with bad parity bit GROUP,
+and ARM clears at the first ``aclk`` edge after edge G+2. A read of INJECT
+whose AR handshake is at or after that ``aclk`` edge returns ARM = 0, and
+GROUP keeps its value. A write of INJECT always takes effect at the edge at
+which the register is written (section 5.2), also at the edge at which ARM
+would clear.
+
+The lookup that caused the refill and its ERAT entry are not affected,
+because the ERAT is filled from the checked walker entry. To reach the array
+check, the ERAT entry must be removed without touching the array (for
+example by a write of LPID with its current value). The next lookup of that
+page then finds the way with bad parity, logs it with SOURCE = 1, clears the
+way and walks again.
+
+The outcome of the special cases is listed below. Edges k and j are those of
+section 6.
+
++------------------------------------------+--------------------------------------------------------------+
+| Case                                     | Outcome                                                      |
++==========================================+==============================================================+
+| The injected refill is dropped because   | Nothing is written and ARM stays 1. The next refill granted  |
+| its set already holds the entry.         | after edge G+2 takes the injection.                          |
++------------------------------------------+--------------------------------------------------------------+
+| INJECT is written while an injection is  | The write starts a new arming and takes effect at once, with |
+| in flight.                               | ARM and GROUP as written. The injection in flight is written |
+|                                          | or dropped with its own GROUP, and its outcome neither       |
+|                                          | clears the new ARM nor keeps it set. A new ARM = 1 is taken  |
+|                                          | by a later refill, with the new GROUP. A write of ARM = 0    |
+|                                          | cancels further injection, but the refill in flight is still |
+|                                          | written with bad parity. A write that takes effect at edge G |
+|                                          | counts as a write after the grant.                           |
++------------------------------------------+--------------------------------------------------------------+
+| ``rst_n`` is sampled low at edge k while | An injected refill written at or before edge k+1 clears ARM  |
+| an injection is in flight.               | as above, and the reset removes that entry with all others   |
+|                                          | at edge k+2. A refill whose write would fall at edge k+2 or  |
+|                                          | later is not written, and ARM stays 1 because the ``aclk``   |
+|                                          | domain is not reset. The first refill granted after the      |
+|                                          | reset takes the injection.                                   |
++------------------------------------------+--------------------------------------------------------------+
+| ``aresetn`` is sampled low at edge j     | The injection in flight is written or dropped as usual, and  |
+| while an injection is in flight.         | a written entry has bad parity. ARM and GROUP are 0 from     |
+|                                          | edge j+2, so no refill granted after that edge takes an      |
+|                                          | injection until INJECT is written again. The outcome of the  |
+|                                          | old injection does not clear an arming written after the     |
+|                                          | reset.                                                       |
++------------------------------------------+--------------------------------------------------------------+
+| Power-on reset.                          | No injection is in flight, and ARM is 0.                     |
++------------------------------------------+--------------------------------------------------------------+
+
+Release 1.0 behaved differently in these cases. The first refill granted
+after the ``clk`` domain saw ARM = 1 carried the injection, and ARM cleared
+at that grant whether the refill was written or dropped. A dropped refill
+therefore lost the injection. For example, two misses to one page refill the
+array, the first refill is written with correct parity and ARM is then set.
+The second refill for the page is dropped, ARM clears and no corrupt entry
+is ever written. In release 1.1 ARM stays set in that case, and the next
+written refill, for another page, carries the bad parity. A write of INJECT
+while ARM was 1 could change the pending injection or not.
 
 6 Reset
 =======
@@ -488,8 +550,13 @@ is listed below.
 | Two parity errors occur close together.  | The first is logged and the second sets OVERFLOW (section    |
 |                                          | 5.3).                                                        |
 +------------------------------------------+--------------------------------------------------------------+
-| INJECT is armed while refills are        | The first refill granted after ARM is seen carries the       |
-| granted.                                 | error, and ARM clears (section 5.4).                         |
+| INJECT is armed while refills are        | The first refill granted while no injection is in flight     |
+| granted.                                 | carries the error, and the refills granted while it is in    |
+|                                          | flight are written with correct parity. ARM clears once that |
+|                                          | entry is written (section 5.4).                              |
++------------------------------------------+--------------------------------------------------------------+
+| An armed refill is dropped because its   | Nothing is written and ARM stays 1. The next refill granted  |
+| set already holds the entry.             | after the drop carries the error (section 5.4).              |
 +------------------------------------------+--------------------------------------------------------------+
 | A reserved maintenance operation (6 or   | No lookup is restarted or changed.                           |
 | 7) meets lookups.                        |                                                              |

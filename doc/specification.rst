@@ -246,6 +246,70 @@ cycles, because the install writes the macro at the second edge after the
 grant. A request that loses waits in its crossbar register, which adds one
 cycle to its latency for each lost grant.
 
+3.4 Refill path and error injection
+-----------------------------------
+
+A walk response accepted at edge R enters the refill queue of ``u_walker``
+at R+1. The head of the queue asks for its bank through the crossbar while
+no maintenance operation is in progress, so a refill is granted at edge R+2
+at the earliest. With G the edge at which the bank grants the refill, the
+refill passes the bank as listed below.
+
+======  ====================================================================
+Edge    Bank
+======  ====================================================================
+G       The set is read from the way and LRU macros, the entry is
+        registered and ``refill_reading`` is set.
+G+1     The way compare and the victim are registered. ``install_valid`` is
+        set when no valid way matches, and ``refill_writing`` is set.
+G+2     With ``install_valid``, the entry is written into the victim way and
+        its valid bit is set. Otherwise the refill is dropped.
+======  ====================================================================
+
+The error injection described here is that of release 1.1. In the refill's
+second cycle, from G+1 to G+2, each bank drives ``refill_done``
+(``refill_writing``) for every refill and ``refill_written``
+(``install_valid``) only for a refill that it writes, so that ``u_walker``
+learns the outcome of an injected refill.
+
+``u_walker`` injects into the refill at the head of its queue when ARM is 1,
+``inject_busy`` is 0 and ``inject_done_toggle`` equals ``inject_done_seen``,
+which means that the ``aclk`` domain has seen the last completion. It then
+drives the entry with parity bit GROUP inverted, and the grant carries that
+entry into the bank. At the grant edge ``inject_busy`` is set,
+``inject_bank`` records the bank and ``inject_done_write`` records
+``inject_write_toggle``. At edge G+2 ``inject_busy`` clears on the
+``refill_done`` of that bank, and ``inject_done_toggle`` flips only when
+``refill_written`` is also high. A dropped refill therefore leaves ARM set,
+and the next refill takes the injection. While ``inject_busy`` is 1 no other
+refill is injected, in any bank.
+
+The local resets of ``u_walker`` and the banks are set at edge k+1 of a core
+reset (section 2.2) and clear ``inject_busy``. A refill written at edge k+1
+is counted. One whose write falls at edge k+2 reaches the macro with its
+valid bit cleared by the reset and is not counted, and a later one is
+cleared in the bank. ``inject_done_toggle`` keeps its value through a reset
+of ``rst_n`` alone.
+
+``u_axi`` flips ``inject_write_toggle`` at every write of INJECT, and clears
+ARM on a new value of ``inject_done_toggle`` only when ``inject_done_write``
+equals ``inject_write_toggle``. An injection taken before a write of INJECT
+therefore never clears the arming that the write starts, and a write at the
+edge at which ARM would clear takes precedence. A single toggle bit is
+enough, because the register updates of two AXI writes are at least three
+``aclk`` cycles apart (Capuchin-MMU interface, section 5.2), and ARM clears
+at most two ``aclk`` cycles after the grant of the injected refill.
+``inject_write_toggle`` is cleared only by the power-on reset. The
+behaviour at the ports is given in the Capuchin-MMU interface, section 5.4.
+
+Release 1.0 had neither the outcome signals of the banks nor
+``inject_busy``. Its ``u_walker`` flipped ``inject_done_toggle`` at the
+grant of the injected refill, so ARM cleared whether the refill was written
+or dropped, and a dropped refill lost the injection (Capuchin-MMU design
+review, finding D1). Its ``u_axi`` cleared ARM on any new value of the
+toggle, also after a write of INJECT made while the injection was in
+flight.
+
 4 Formats
 =========
 
