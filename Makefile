@@ -134,12 +134,17 @@ STREAM_CELLS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 EMPTY_LAYOUTS = fakeram_256x128|fakeregfile_32x46
 
+# $(call stream,DEF,GDS)
+define stream
+mkdir -p $(dir $(2))
+$(STREAM) -rd def_file=$(1) -rd top_cell=$(DESIGN) -rd tech_file=$(STREAM_TECH) \
+    -rd lef_files="$(strip $(STREAM_LEFS))" -rd gds_files="$(strip $(STREAM_CELLS))" \
+    -rd allow_empty="$(EMPTY_LAYOUTS)" -rd out_file=$(2) -r flow/gds.py \
+    > $(dir $(2))gds.log 2>&1 || (tail -20 $(dir $(2))gds.log; false)
+endef
+
 $(GDS): $(FINAL).def flow/gds.py
-	mkdir -p $(BUILD)/gds
-	$(STREAM) -rd def_file=$(FINAL).def -rd top_cell=$(DESIGN) -rd tech_file=$(STREAM_TECH) \
-	    -rd lef_files="$(strip $(STREAM_LEFS))" -rd gds_files="$(strip $(STREAM_CELLS))" \
-	    -rd allow_empty="$(EMPTY_LAYOUTS)" -rd out_file=$@ -r flow/gds.py \
-	    > $(BUILD)/gds/gds.log 2>&1 || (tail -20 $(BUILD)/gds/gds.log; false)
+	$(call stream,$(FINAL).def,$@)
 
 gds: $(GDS)
 
@@ -397,24 +402,32 @@ SIGNOFF_FLAGS ?=
 
 # Every own check runs, each in turn, and the target fails at the end
 # when one of them failed
-OWN_CHECKS := check-placed check-floorplan check-views scan-shift reset-check
+OWN_CHECKS := check-release-def check-placed check-floorplan check-views scan-shift reset-check
 
+# Release 1.0 is rebuilt and signed off first, then the ECO of release
+# 1.1 on its routed database. Both sign-offs and all own checks run, and
+# the target fails at the end when one of them failed.
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	@failed=""; for check in $(OWN_CHECKS); do \
+	$(MAKE) eco-layout eco-views
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
+	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(OWN_CHECKS)"
+	if [ -n "$$failed" ]; then echo "own checks of release 1.0 failed:$$failed"; status=1; \
+	else echo "own checks of release 1.0 passed: $(OWN_CHECKS)"; fi; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
 .PHONY: walk-ids walk-id-defect
 
 PYTHON          ?= python3
 CHECK_NETLIST   ?= $(BUILD)/place/placed.v
-STITCH_LOG      := $(BUILD)/scan_stitch/scan_stitch.log
+STITCH_LOG      ?= $(BUILD)/scan_stitch/scan_stitch.log
 CELL_MODEL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_CELLS       := tb/cells/ICGx1_ASAP7_75t_L.sv
 MACRO_MODELS    := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_32x46.sv
@@ -502,6 +515,136 @@ walk-id-defect:
 	grep -q '^ERROR edge [0-9]*: walk id [0-3] requested while the response accepted on it at edge [0-9]* is still held' \
 	    $(WALK_DIR)/defect/walk_ids.log
 	@echo "walk-ids: the id requested again while its response was held was found"
+
+# ------------------------------------------------------------------
+# Functional ECO of release 1.1
+# ------------------------------------------------------------------
+
+# The change is an RTL patch and a testbench patch, applied to a copy of
+# the released sources. Its layout is a script on the released routed
+# database, which the stages above build unchanged.
+ECO            := eco1
+ECO_DIR        := eco/$(ECO)
+ECO_BUILD      := $(BUILD)/$(ECO)
+ECO_DESIGN     := $(ECO_BUILD)/design.json
+ECO_NETLIST    := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_PATCH      := $(ECO_BUILD)/cones/patch.tcl
+ECO_FINAL      := $(ECO_BUILD)/layout/$(DESIGN)
+ECO_GDS        := $(ECO_BUILD)/gds/$(DESIGN).gds
+ECO_VIEWS      := $(ECO_BUILD)/views
+ECO_CHAINS     := $(ECO_BUILD)/layout/chains.log
+ECO_SCAN_CELL  := SDFHx1_ASAP7_75t_L
+BENCH_SOURCES  := $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv)
+RELEASE_DEF    := eco/release-1.0.sha256
+
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-checks check-release-def check-release-def-defect
+.PHONY: check-eco-abstract check-eco-abstract-defect
+
+# Patched copy of the RTL, the testbench and the design description
+$(ECO_DESIGN): design.json $(RTL) rtl/files.f $(BENCH_SOURCES) $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl tb $(ECO_BUILD)/
+	cp design.json $@
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/rtl.patch
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_DIR)/tb.patch
+	sed -i 's#^rtl/#$(ECO_BUILD)/rtl/#' $(ECO_BUILD)/rtl/files.f
+	sed -i -e 's#"rtl/#"$(ECO_BUILD)/rtl/#g' -e 's#"tb/#"$(ECO_BUILD)/tb/#g' $@
+
+eco-sources: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL with the release's script and settings
+$(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) $(SETTINGS) tools/synth.tcl
+	mkdir -p $(dir $@)
+	RTL_FILES=$(ECO_BUILD)/rtl/files.f SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(dir $@) THREADS=$(THREADS) \
+	    $(SYNTHESIS) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; false)
+	cat $(dir $@)units.rpt
+
+eco-synth: $(ECO_NETLIST)
+
+# Registers whose next state differs between the two netlists, and the
+# cones of logic that feed them in the new one
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) \
+	    --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) --scan-cell $(ECO_SCAN_CELL) --prefix $(ECO)_ \
+	    --patch $@ --report $(dir $@)cones.rpt
+
+# The change on the released routed database, to a routed database
+$(ECO_FINAL).odb: $(FINAL).odb $(ECO_PATCH) flow/functional_eco.tcl flow/load.tcl $(SETTINGS) $(REPAIR_SDC) $(LAYOUT_HOOK)
+	mkdir -p $(dir $@)
+	$(LAYOUT_ENV) STAGE_DIR=$(dir $@) CHECKPOINT=$(FINAL).odb PATCH_FILE=$(ECO_PATCH) STITCH_LOG=$(STITCH_LOG) $(TREE_ENV) \
+	    $(LAYOUT) flow/functional_eco.tcl > $(dir $@)eco.log 2>&1 || (tail -20 $(dir $@)eco.log; false)
+	grep -E '^(ECO |Scan chain|Changed design|Corner)' $(dir $@)eco.log
+
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_CHAINS): $(ECO_FINAL).odb ;
+
+$(ECO_BUILD)/layout/%.figures: $(ECO_FINAL).odb flow/report.tcl constraints/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(ECO_BUILD)/layout CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
+	    $(LAYOUT) flow/report.tcl > $(ECO_BUILD)/layout/report_$*.log 2>&1 || (tail -20 $(ECO_BUILD)/layout/report_$*.log; false)
+
+$(ECO_GDS): $(ECO_FINAL).def flow/gds.py
+	$(call stream,$(ECO_FINAL).def,$@)
+
+eco-layout: $(ECO_FINAL).odb $(ECO_GDS) $(ECO_BUILD)/layout/func.figures $(ECO_BUILD)/layout/shift.figures $(ECO_FINAL).png
+	cat $(ECO_BUILD)/layout/func.figures $(ECO_BUILD)/layout/shift.figures
+
+# Hand-off views of release 1.1, made by the rules above from the ECO
+# database. The committed pin order is release 1.0's and must still hold.
+ECO_OVERRIDES = FINAL=$(ECO_FINAL) GDS=$(ECO_GDS) VIEWS=$(ECO_VIEWS)
+
+eco-views: $(ECO_FINAL).odb $(ECO_GDS)
+	$(MAKE) views $(ECO_OVERRIDES)
+
+# The routed database that a clean build gives must be release 1.0's
+check-release-def: $(FINAL).def
+	sha256sum --check $(RELEASE_DEF)
+	@echo "check-release-def: $(FINAL).def is release 1.0's routed DEF"
+
+check-release-def-defect: $(FINAL).def
+	mkdir -p $(BUILD)/check_release
+	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(FINAL).def > $(BUILD)/check_release/$(notdir $(FINAL)).def
+	! (cd $(BUILD)/check_release && sed 's#$(FINAL)#$(notdir $(FINAL))#' $(abspath $(RELEASE_DEF)) | sha256sum --check)
+	@echo "check-release-def: the changed DEF was found"
+
+# The abstract of release 1.1 has the pins and obstructions of 1.0's
+check-eco-abstract: $(VIEWS)/$(DESIGN).lef
+	$(MAKE) $(ECO_VIEWS)/$(DESIGN).lef $(ECO_OVERRIDES)
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef
+
+check-eco-abstract-defect: $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(ECO_BUILD)/defect
+	sed '0,/^    LAYER M7 ;$$/s//&\n        RECT 1.000 1.000 2.000 2.000 ;/' $(VIEWS)/$(DESIGN).lef > $(ECO_BUILD)/defect/$(DESIGN).lef
+	! $(PYTHON) scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/defect/$(DESIGN).lef > $(ECO_BUILD)/defect/abstract.log 2>&1
+	grep -q '^FAIL   obstructions' $(ECO_BUILD)/defect/abstract.log
+	@echo "check-eco-abstract: the added obstruction was found"
+
+# The project's own checks on release 1.1: scan shift through the chains
+# with the added registers, the reset check of the patched RTL and of the
+# ECO netlist, placement and floorplan rules on the ECO database, its
+# abstract against 1.0's, and its timing models against the ECO database
+ECO_OWN_CHECKS := eco-scan-shift eco-reset-check eco-check-placed eco-check-floorplan check-eco-abstract eco-check-views
+
+eco-scan-shift:
+	$(MAKE) scan-shift CHECK_NETLIST=$(ECO_FINAL).v STITCH_LOG=$(ECO_CHAINS) SCAN_DIR=$(ECO_BUILD)/scan_shift
+
+eco-reset-check: $(ECO_DESIGN)
+	$(MAKE) reset-check RESET_RTL_LIST=$(ECO_BUILD)/rtl/files.f CHECK_NETLIST=$(ECO_FINAL).v RESET_DIR=$(ECO_BUILD)/reset_check
+
+eco-check-placed: $(ECO_FINAL).def
+	PLACED_DEF=$(ECO_FINAL).def $(VIEWER) scripts/check_placed.tcl
+
+eco-check-floorplan: $(ECO_FINAL).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(ECO_FINAL).def $(VIEWER) scripts/check_floorplan.tcl
+
+eco-check-views:
+	$(MAKE) check-views $(ECO_OVERRIDES) SLACK_DIR=$(ECO_VIEWS)/slack
+
+eco-checks:
+	@failed=""; for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) -j3 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.1 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.1 passed: $(ECO_OWN_CHECKS)"
 
 # ------------------------------------------------------------------
 # Continuous integration
