@@ -563,9 +563,10 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) $(SETTINGS) tools/synth.tcl
 eco-synth: $(ECO_NETLIST)
 
 # Registers whose next state differs between the two netlists, and the
-# cones of logic that feed them in the new one
-$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) \
+# cones of logic that feed them in the new one, less the nets that the
+# released logic already carries
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(FINAL).v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FINAL).v \
 	    --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) --scan-cell $(ECO_SCAN_CELL) --prefix $(ECO)_ \
 	    --patch $@ --report $(dir $@)cones.rpt
 
@@ -657,13 +658,17 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # so: $(call ci_passed,NAME)
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
-# Bench checks first, then the flow through placement with its checks.
-# Make stops at the first step that fails, before that step is listed.
+# Bench checks of both releases first, then the flow through placement
+# with its checks. Make stops at the first step that fails, before that
+# step is listed.
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
 	@rm -f $(CI_PASSED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	@$(call ci_passed,bench checks)
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(ECO)
+	@$(call ci_passed,bench checks of release 1.1)
 	$(MAKE) place
 	@$(call ci_passed,placement)
 	$(MAKE) check-placed

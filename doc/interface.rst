@@ -335,9 +335,10 @@ any bank, is written with correct parity. When the injected refill is
 written at edge G+2, the array holds one entry with bad parity bit GROUP,
 and ARM clears at the first ``aclk`` edge after edge G+2. A read of INJECT
 whose AR handshake is at or after that ``aclk`` edge returns ARM = 0, and
-GROUP keeps its value. A write of INJECT always takes effect at the edge at
-which the register is written (section 5.2), also at the edge at which ARM
-would clear.
+GROUP keeps its value. A write of INJECT, which is a write to its address
+with ``axi_wstrb[0]`` = 1, always takes effect at the edge at which the
+register is written (section 5.2), also at the edge at which ARM would
+clear. A write with ``axi_wstrb[0]`` = 0 changes nothing.
 
 The lookup that caused the refill and its ERAT entry are not affected,
 because the ERAT is filled from the checked walker entry. To reach the array

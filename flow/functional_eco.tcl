@@ -136,6 +136,9 @@ proc resolve {reference} {
                 set net [odb::dbNet_create $block [db_name $name]]
             }
         }
+        net {
+            set net [$block findNet [db_name $name]]
+        }
         port {
             set net [port_net $name]
         }

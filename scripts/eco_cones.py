@@ -306,6 +306,7 @@ parser.add_argument("--new", required=True, help="synthesized netlist of the cha
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--scan-cell", required=True, help="scan flip-flop that replaces a new register")
 parser.add_argument("--prefix", required=True, help="name prefix of added cells and nets")
+parser.add_argument("--routed", help="routed netlist of the release, whose logic nets the cones may reuse")
 parser.add_argument("--patch", required=True, help="Tcl file of the edits for the layout stage")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
@@ -388,6 +389,30 @@ for key in changed:
         fail(f"the change alters output port {key[1]}, which this script does not handle")
 
 # ------------------------------------------------------------------
+# Released logic that the cones may reuse
+# ------------------------------------------------------------------
+
+# A net of the released logic that is still in the routed netlist and
+# carries the same values as a cone net in every pattern stands in for
+# that net and its cone. Nets that are nearly constant in the patterns
+# are never matched, because a random pattern rarely tells them apart.
+# The equivalence check of the sign-off proves the result.
+reusable = {}
+if arguments.routed:
+    if not os.path.isfile(arguments.routed):
+        fail(f"no routed netlist {arguments.routed}")
+    with open(arguments.routed) as handle:
+        routed_nets = {net.strip().lstrip("\\") for _, net in CONNECTION.findall(handle.read())}
+    for net in sorted(old.driver):
+        instance, _ = old.driver[net]
+        if kind_of(cells[old.instances[instance][0]]) != "logic" or net.lstrip("\\") not in routed_nets:
+            continue
+        word = old_simulation.value(net)
+        ones = bin(word).count("1")
+        if WIDTH // 64 <= ones <= WIDTH - WIDTH // 64:
+            reusable.setdefault(word, net)
+
+# ------------------------------------------------------------------
 # Cones of the new netlist
 # ------------------------------------------------------------------
 
@@ -396,6 +421,7 @@ for key in changed:
 cone = []
 cone_set = set()
 boundary = set()
+reused = {}
 stack = [endpoint_net(new, new_endpoints[key]) for key in added + changed]
 stack += [new.instances[new_endpoints[key][0]][1]["CLK"] for key in added]
 visited = set()
@@ -416,6 +442,11 @@ while stack:
     if kind != "logic":
         boundary.add(net)
         continue
+    match = reusable.get(new_simulation.value(net))
+    if match is not None:
+        reused[net] = match
+        boundary.add(net)
+        continue
     if instance not in cone_set:
         cone_set.add(instance)
         cone.append(instance)
@@ -434,8 +465,11 @@ def tcl_word(text):
 
 
 def net_reference(net):
-    """Where the layout finds a net: made by the patch, an input port, or
-    an output pin of a cell that the layout has by name"""
+    """Where the layout finds a net: made by the patch, a released net
+    reused, an input port, or an output pin of a cell that the layout has
+    by name"""
+    if net in reused:
+        return f"net {tcl_word(reused[net])}"
     driver = new.driver.get(net)
     if driver is None:
         return f"port {tcl_word(net)}"
@@ -499,11 +533,14 @@ with open(arguments.report, "w") as report:
     report.write(f"Registers added  {len(new_registers)}\n")
     report.write(f"Endpoints changed {len(changed)}\n")
     report.write(f"Cone cells       {len(cone)}\n")
-    report.write(f"Boundary nets    {len(boundary)}\n\n")
+    report.write(f"Boundary nets    {len(boundary)}\n")
+    report.write(f"Released nets reused {len(reused)}\n\n")
     for instance in new_registers:
         report.write(f"added    {register_name(instance)}\n")
     for key in changed:
         report.write(f"changed  {key[0]} {key[1]} {key[2]}\n")
+    for net, match in sorted(reused.items()):
+        report.write(f"reused   {plain(match)} for {plain(net)}\n")
     report.write("\nCone cells by type\n")
     for cell_name, count in sorted(cone_cells.items()):
         report.write(f"  {cell_name:32s} {count:5d}\n")

@@ -5,6 +5,10 @@
 include = "signoff/capuchin_mmu.limits.toml"
 design  = "design.json"
 
+# The AXI clock is the core clock divided by two with aligned rising edges
+# in the functional mode, and both are driven in phase in the shift mode
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/synth/capuchin_mmu.v"
 def   = "build/finish/capuchin_mmu.def"

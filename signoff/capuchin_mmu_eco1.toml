@@ -5,6 +5,10 @@
 include = "signoff/capuchin_mmu.limits.toml"
 design  = "build/eco1/design.json"
 
+# The AXI clock is the core clock divided by two with aligned rising edges
+# in the functional mode, and both are driven in phase in the shift mode
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/eco1/synth/capuchin_mmu.v"
 def   = "build/eco1/layout/capuchin_mmu.def"
@@ -29,18 +33,14 @@ except = [
     "u_walker.inject_bank[1]$_DFFE_PP_", "u_walker.inject_busy$_DFFE_PP_",
     "u_walker.inject_done_write$_DFFE_PP_",
     # Gates and buffers of the replaced cones, removed by the sweep
-    "u_axi._372_", "u_axi._390_", "u_axi._392_", "u_axi._451_", "u_axi._561_", "u_axi._562_",
-    "u_axi._563_", "u_walker._2638_", "u_walker._2639_", "u_walker._2904_", "u_walker._2905_",
-    "u_walker._2906_", "u_walker._2907_", "u_walker._2908_", "u_walker._2909_", "u_walker._2910_",
-    "u_walker._2911_", "u_walker._3063_", "u_walker._3064_", "u_walker._3065_", "u_walker._3066_",
-    "u_walker._3298_", "u_walker._3299_", "u_walker._3407_", "u_walker._3408_", "u_walker._3409_",
-    "u_walker._3410_", "u_walker._3411_", "u_walker._3412_", "u_walker._3413_", "u_walker._3414_",
-    "u_walker._3415_", "u_walker._3416_", "u_walker._3417_", "u_walker._3418_", "u_walker._3419_",
-    "u_walker._3420_", "u_walker._3421_", "u_walker._3739_", "u_walker._3740_", "u_walker._3741_",
-    "u_walker._3832_", "u_walker._3833_", "u_walker._3834_", "rebuffer406", "rebuffer407",
-    "rebuffer409", "rebuffer5269", "rebuffer5271", "rebuffer5274", "rebuffer5840", "rebuffer5841",
-    "rebuffer5842", "rebuffer5843", "rebuffer7930", "rebuffer7931", "rebuffer7932", "rebuffer7972",
-    "rebuffer7973", "rebuffer8011", "rebuffer8012"
+    "u_axi._561_", "u_axi._562_", "u_axi._563_", "u_walker._2638_", "u_walker._2639_",
+    "u_walker._2904_", "u_walker._2905_", "u_walker._2906_", "u_walker._2907_", "u_walker._2908_",
+    "u_walker._2909_", "u_walker._2910_", "u_walker._2911_", "u_walker._3409_", "u_walker._3412_",
+    "u_walker._3415_", "u_walker._3418_", "u_walker._3421_", "u_walker._3739_", "u_walker._3740_",
+    "u_walker._3741_", "u_walker._3832_", "u_walker._3833_", "u_walker._3834_", "rebuffer406",
+    "rebuffer407", "rebuffer409", "rebuffer5269", "rebuffer5271", "rebuffer5274", "rebuffer5840",
+    "rebuffer5841", "rebuffer5842", "rebuffer5843", "rebuffer7930", "rebuffer7931", "rebuffer7932",
+    "rebuffer7972", "rebuffer7973", "rebuffer8011", "rebuffer8012"
 ]
 reason = "the added registers join the clock trees as new sinks, and the gates and buffers of the replaced logic cones are removed once nothing reads them"
 
@@ -51,7 +51,8 @@ reason = "the added registers join the clock trees as new sinks, and the gates a
 # Set from the synthesized cones before the layout change: 168 cells and
 # 5 registers (173), on 289 nets. Added cells may reach twice the cones
 # to leave room for repair buffers, and rerouted nets four times the
-# cones' nets, for the neighbours that the router moves aside.
+# cones' nets, for the neighbours that the router moves aside. The stage
+# reuses released nets that carry the same values, so it adds fewer.
 [[goal]]
 figure = "cells_added"
 max    = 346
@@ -103,6 +104,62 @@ reason = "scan flops are swapped after the floorplan and chains stitched after t
 [[rebuilt]]
 committed = "doc/pin_order.txt"
 built     = "build/eco1/views/pin_order.txt"
+
+# ------------------------------------------------------------------
+# Faults in the change
+# ------------------------------------------------------------------
+
+# One change each to the logic that release 1.1 adds, planted in the
+# patched copy of the RTL. The mutants that the sign-off draws fall
+# outside the change, so these stand for mutants of it.
+
+# A refill written in a core reset cycle counts as written
+[[fault]]
+name  = "written_without_reset"
+build = "sh eco/eco1/faults.sh written_without_reset"
+fails = "bench"
+
+# A dropped refill clears ARM as in release 1.0
+[[fault]]
+name  = "dropped_counts_as_written"
+build = "sh eco/eco1/faults.sh dropped_counts_as_written"
+fails = "bench"
+
+# A second refill takes the injection while one is in flight
+[[fault]]
+name  = "ready_while_busy"
+build = "sh eco/eco1/faults.sh ready_while_busy"
+fails = "bench"
+
+# No injection is ever held in flight
+[[fault]]
+name  = "busy_never_set"
+build = "sh eco/eco1/faults.sh busy_never_set"
+fails = "bench"
+
+# The outcome is read from the wrong bank
+[[fault]]
+name  = "bank_bit_stuck"
+build = "sh eco/eco1/faults.sh bank_bit_stuck"
+fails = "bench"
+
+# An injection of an earlier arming clears a new one
+[[fault]]
+name  = "any_done_clears"
+build = "sh eco/eco1/faults.sh any_done_clears"
+fails = "bench"
+
+# Writes of INJECT no longer start a new arming
+[[fault]]
+name  = "write_toggle_stuck"
+build = "sh eco/eco1/faults.sh write_toggle_stuck"
+fails = "bench"
+
+# The bank reports every refill as written
+[[fault]]
+name  = "done_counts_as_written"
+build = "sh eco/eco1/faults.sh done_counts_as_written"
+fails = "bench"
 
 # ------------------------------------------------------------------
 # Structure
