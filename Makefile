@@ -20,6 +20,7 @@ NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/placed.def
 REPAIR_SDC := constraints/flow.sdc
 FINAL      := $(BUILD)/finish/$(DESIGN)
+RELEASE    := $(BUILD)/finish/$(DESIGN)
 GDS        := $(BUILD)/gds/$(DESIGN).gds
 
 LAYOUT_ENV  = THREADS=$(THREADS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK)
@@ -88,12 +89,12 @@ $(eval $(call stage,cts,$(BUILD)/place/placed.odb $(REPAIR_SDC),CHECKPOINT=$(BUI
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/cts/cts.odb $(TREE_ENV)))
 $(eval $(call stage,eco,$(BUILD)/route/route.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/route/route.odb $(TREE_ENV)))
 
-$(FINAL).odb: $(BUILD)/eco/eco.odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
+$(RELEASE).odb: $(BUILD)/eco/eco.odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/finish
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/finish CHECKPOINT=$< $(TREE_ENV) \
 	    $(LAYOUT) flow/finish.tcl > $(BUILD)/finish/finish.log 2>&1 || (tail -20 $(BUILD)/finish/finish.log; false)
 
-$(FINAL).def $(FINAL).v: $(FINAL).odb ;
+$(RELEASE).def $(RELEASE).v: $(RELEASE).odb ;
 
 # Figures of each mode at both corners, on estimated wires behind the
 # tree and on extracted ones once routed
@@ -143,8 +144,8 @@ $(STREAM) -rd def_file=$(1) -rd top_cell=$(DESIGN) -rd tech_file=$(STREAM_TECH) 
     > $(dir $(2))gds.log 2>&1 || (tail -20 $(dir $(2))gds.log; false)
 endef
 
-$(GDS): $(FINAL).def flow/gds.py
-	$(call stream,$(FINAL).def,$@)
+$(BUILD)/gds/$(DESIGN).gds: $(RELEASE).def flow/gds.py
+	$(call stream,$(RELEASE).def,$@)
 
 gds: $(GDS)
 
@@ -187,7 +188,7 @@ THREADS=$(THREADS) CHECKPOINT=$(FINAL).odb SPEF_FILE=$(FINAL).spef VIEW_FILE=$@ 
     $(LAYOUT) flow/views.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 endef
 
-$(FINAL).spef: $(FINAL).odb ;
+$(RELEASE).spef: $(RELEASE).odb ;
 
 $(VIEWS)/$(DESIGN).lef: $(FINAL).odb flow/views.tcl $(SETTINGS)
 	$(call view_session,VIEW=abstract)
@@ -565,15 +566,15 @@ eco-synth: $(ECO_NETLIST)
 # Registers whose next state differs between the two netlists, and the
 # cones of logic that feed them in the new one, less the nets that the
 # released logic already carries
-$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(FINAL).v scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(FINAL).v \
+$(ECO_PATCH): $(NETLIST) $(ECO_NETLIST) $(RELEASE).v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --routed $(RELEASE).v \
 	    --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) --scan-cell $(ECO_SCAN_CELL) --prefix $(ECO)_ \
 	    --patch $@ --report $(dir $@)cones.rpt
 
 # The change on the released routed database, to a routed database
-$(ECO_FINAL).odb: $(FINAL).odb $(ECO_PATCH) flow/functional_eco.tcl flow/load.tcl $(SETTINGS) $(REPAIR_SDC) $(LAYOUT_HOOK)
+$(ECO_FINAL).odb: $(RELEASE).odb $(ECO_PATCH) flow/functional_eco.tcl flow/load.tcl $(SETTINGS) $(REPAIR_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(dir $@)
-	$(LAYOUT_ENV) STAGE_DIR=$(dir $@) CHECKPOINT=$(FINAL).odb PATCH_FILE=$(ECO_PATCH) STITCH_LOG=$(STITCH_LOG) $(TREE_ENV) \
+	$(LAYOUT_ENV) STAGE_DIR=$(dir $@) CHECKPOINT=$(RELEASE).odb PATCH_FILE=$(ECO_PATCH) STITCH_LOG=$(STITCH_LOG) $(TREE_ENV) \
 	    $(LAYOUT) flow/functional_eco.tcl > $(dir $@)eco.log 2>&1 || (tail -20 $(dir $@)eco.log; false)
 	grep -E '^(ECO |Scan chain|Changed design|Corner)' $(dir $@)eco.log
 
@@ -597,14 +598,14 @@ eco-views: $(ECO_FINAL).odb $(ECO_GDS)
 	$(MAKE) views $(ECO_OVERRIDES)
 
 # The routed database that a clean build gives must be release 1.0's
-check-release-def: $(FINAL).def
+check-release-def: $(RELEASE).def
 	sha256sum --check $(RELEASE_DEF)
-	@echo "check-release-def: $(FINAL).def is release 1.0's routed DEF"
+	@echo "check-release-def: $(RELEASE).def is release 1.0's routed DEF"
 
-check-release-def-defect: $(FINAL).def
+check-release-def-defect: $(RELEASE).def
 	mkdir -p $(BUILD)/check_release
-	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(FINAL).def > $(BUILD)/check_release/$(notdir $(FINAL)).def
-	! (cd $(BUILD)/check_release && sed 's#$(FINAL)#$(notdir $(FINAL))#' $(abspath $(RELEASE_DEF)) | sha256sum --check)
+	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(RELEASE).def > $(BUILD)/check_release/$(notdir $(RELEASE)).def
+	! (cd $(BUILD)/check_release && sed 's#$(RELEASE)#$(notdir $(RELEASE))#' $(abspath $(RELEASE_DEF)) | sha256sum --check)
 	@echo "check-release-def: the changed DEF was found"
 
 # The abstract of release 1.1 has the pins and obstructions of 1.0's
