@@ -77,6 +77,16 @@ proc restore_fill {} {
     puts "Fill: $restored of [llength $released_fill] cells of the release put back"
 }
 
+# The released block's own worst setup slack, which the repair of the
+# change aims at, less 10 ps, so that no released path is under the
+# margin and the change costs the block at most 10 ps
+annotate_routed_wires $stage_dir/released.spef
+follow_clock_tree
+set released_setup [worst_slack -max]
+set change_setup_margin [expr {max($eco_setup_margin, $released_setup - 10)}]
+puts [format "Released design: worst slack %.1f ps setup, %.1f ps hold; setup margin of the change %.1f ps" \
+          $released_setup [worst_slack -min] $change_setup_margin]
+
 # Registers by the name that synthesis gave them, without the suffix of
 # their inferred kind
 set registers {}
@@ -518,7 +528,7 @@ follow_clock_tree
 report_slack "Patched design"
 
 # The release's cells are left as they are: repair may buffer the
-# changed nets and size the added cells, nothing else. Its margins are
+# changed nets and size the added cells, nothing else. The hold margin is
 # the release's, which every path of the release already meets.
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]]} {
@@ -528,8 +538,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+if {[worst_slack -max] < $change_setup_margin} {
+    repair_timing -setup -setup_margin $change_setup_margin
 }
 if {[worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin

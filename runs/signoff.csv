@@ -11,11 +11,11 @@ capuchin_mmu,cell_area_um2,10012
 capuchin_mmu,core_area_um2,59357.9
 capuchin_mmu,die_area_um2,61524.9
 capuchin_mmu,excepted_endpoints,0
-capuchin_mmu,exceptions,2
+capuchin_mmu,exceptions,1
 capuchin_mmu,hold_slack_ns,0.008208
 capuchin_mmu,period_ns,1.111
 capuchin_mmu,power_mw,114.797
 capuchin_mmu,setup_slack_ns,0.123835
 capuchin_mmu,synth_cells,50312
-capuchin_mmu,timed_endpoints,60308
+capuchin_mmu,timed_endpoints,74142
 capuchin_mmu,wire_length_um,809578

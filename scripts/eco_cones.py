@@ -149,16 +149,16 @@ def compile_function(text):
     return tree
 
 
-def evaluate(tree, values):
+def evaluate(tree, values, mask=MASK):
     kind = tree[0]
     if kind == "pin":
         return values[tree[1]]
     if kind == "const":
-        return MASK if tree[1] else 0
+        return mask if tree[1] else 0
     if kind == "not":
-        return ~evaluate(tree[1], values) & MASK
-    left = evaluate(tree[1], values)
-    right = evaluate(tree[2], values)
+        return ~evaluate(tree[1], values, mask) & mask
+    left = evaluate(tree[1], values, mask)
+    right = evaluate(tree[2], values, mask)
     if kind == "and":
         return left & right
     if kind == "or":
@@ -173,7 +173,7 @@ def evaluate(tree, values):
 STATEMENT = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\)\s*;",
                        re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
-CONSTANTS = {"1'b0": 0, "1'b1": MASK}
+CONSTANTS = ("1'b0", "1'b1")
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.MULTILINE)
 
 
@@ -191,6 +191,7 @@ class Netlist:
         for direction, high, low, name in DECLARATION.findall(text):
             bits = [name] if high == "" else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
             (self.inputs if direction == "input" else self.outputs).extend(bits)
+        self.input_set = set(self.inputs)
         self.instances = {}
         self.driver = {}
         self.loads = {}
@@ -249,17 +250,51 @@ def random_word(key):
 
 
 class Simulation:
-    """Values of every net from random values at the cone boundary:
-    register outputs by register name, input ports by bit, and the outputs
-    of macros and clock gates by instance and pin"""
+    """Values of every net from values at the cone boundary: register
+    outputs by register name, input ports by bit, and the outputs of macros
+    and clock gates by instance and pin. Random by default, or as a source
+    gives them for each boundary name."""
 
-    def __init__(self, netlist, cells, trees):
+    def __init__(self, netlist, cells, trees, source=random_word, mask=MASK):
         self.netlist = netlist
         self.cells = cells
         self.trees = trees
-        self.values = dict(CONSTANTS)
-        for port in netlist.inputs:
-            self.values[port] = random_word(f"port {port}")
+        self.source = source
+        self.mask = mask
+        self.values = {"1'b0": 0, "1'b1": mask}
+
+    def boundary(self, net):
+        """Boundary name of a net and whether it is inverted, or None for
+        a net that logic drives"""
+        if net in self.netlist.input_set:
+            return f"port {net}", False
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            fail(f"{self.netlist.path}: net {net} has no driver")
+        instance, pin = driver
+        kind = kind_of(self.cells[self.netlist.instances[instance][0]])
+        if kind == "register":
+            return f"register {register_name(instance)}", pin != "Q"
+        if kind == "boundary":
+            return f"pin {instance}/{pin}", False
+        return None
+
+    def support(self, net):
+        names = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or current in ("1'b0", "1'b1"):
+                continue
+            seen.add(current)
+            found = self.boundary(current)
+            if found is not None:
+                names.add(found[0])
+                continue
+            cell_name, pins = self.netlist.instances[self.netlist.driver[current][0]]
+            stack.extend(pins[pin] for pin in self.cells[cell_name].inputs)
+        return names
 
     def value(self, net):
         stack = [net]
@@ -268,32 +303,47 @@ class Simulation:
             if current in self.values:
                 stack.pop()
                 continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                fail(f"{self.netlist.path}: net {current} has no driver")
-            instance, pin = driver
+            found = self.boundary(current)
+            if found is not None:
+                word = self.source(found[0])
+                self.values[current] = ~word & self.mask if found[1] else word
+                stack.pop()
+                continue
+            instance, _ = self.netlist.driver[current]
             cell_name, pins = self.netlist.instances[instance]
             cell = self.cells[cell_name]
-            kind = kind_of(cell)
-            if kind == "register":
-                word = random_word(f"register {register_name(instance)}")
-                self.values[current] = word if pin == "Q" else ~word & MASK
-                stack.pop()
-                continue
-            if kind == "boundary":
-                self.values[current] = random_word(f"pin {instance}/{pin}")
-                stack.pop()
-                continue
             missing = [pins[input_pin] for input_pin in cell.inputs if pins[input_pin] not in self.values]
             if missing:
                 stack.extend(missing)
                 continue
             inputs = {input_pin: self.values[pins[input_pin]] for input_pin in cell.inputs}
-            for output_pin, function in cell.outputs.items():
+            for output_pin in cell.outputs:
                 if output_pin in pins:
-                    self.values[pins[output_pin]] = evaluate(self.trees[(cell_name, output_pin)], inputs)
+                    self.values[pins[output_pin]] = evaluate(self.trees[(cell_name, output_pin)], inputs, self.mask)
             stack.pop()
         return self.values[net]
+
+
+# A net of each netlist over every combination of the boundary values
+# that either depends on, as a proof that the two are equal. Supports
+# wider than the limit are not tried.
+EXHAUSTIVE_LIMIT = 20
+
+
+def proved_equal(old_net, new_net):
+    names = sorted(old_simulation.support(old_net) | new_simulation.support(new_net))
+    if len(names) > EXHAUSTIVE_LIMIT:
+        return False
+    width = 1 << len(names)
+    mask = (1 << width) - 1
+    words = {}
+    for index, name in enumerate(names):
+        half = 1 << index
+        block = ((1 << half) - 1) << half
+        words[name] = block * (mask // ((1 << (2 * half)) - 1))
+    old_check = Simulation(old, cells, trees, words.__getitem__, mask)
+    new_check = Simulation(new, cells, trees, words.__getitem__, mask)
+    return old_check.value(old_net) == new_check.value(new_net)
 
 
 # ------------------------------------------------------------------
@@ -394,9 +444,9 @@ for key in changed:
 
 # A net of the released logic that is still in the routed netlist and
 # carries the same values as a cone net in every pattern stands in for
-# that net and its cone. Nets that are nearly constant in the patterns
-# are never matched, because a random pattern rarely tells them apart.
-# The equivalence check of the sign-off proves the result.
+# that net and its cone, once both have been compared over every
+# combination of their boundary values. Nets that are nearly constant in
+# the patterns are not tried.
 reusable = {}
 if arguments.routed:
     if not os.path.isfile(arguments.routed):
@@ -443,7 +493,7 @@ while stack:
         boundary.add(net)
         continue
     match = reusable.get(new_simulation.value(net))
-    if match is not None:
+    if match is not None and proved_equal(match, net):
         reused[net] = match
         boundary.add(net)
         continue
