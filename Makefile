@@ -151,9 +151,6 @@ gds: $(GDS)
 
 layout: cts route eco gds $(FINAL).png
 
-# Small copy of the routed picture for the README, committed
-doc/layout.png: $(FINAL).png
-	$(SCALE_PICTURE) $< $@
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -380,6 +377,23 @@ stage-timing: $(STAGE_NETLIST) $(STAGE_SPEF) $(FUNC_SDC) scripts/stage_timing.tc
 	    $(TIMER) scripts/stage_timing.tcl > $(STAGE_DIR)/stages.log 2>&1 || (tail -20 $(STAGE_DIR)/stages.log; false)
 	cat $(STAGE_DIR)/stages.rpt
 
+# Setup and hold from scan_en in the shift mode at SS and FF, on release
+# 1.0's routed block or another: TIMING_BASE=build/eco1/layout/capuchin_mmu
+.PHONY: scan-enable-timing
+
+TIMING_BASE ?= $(RELEASE)
+
+scan-enable-timing:
+	mkdir -p $(BUILD)/scan_enable_timing
+	@for corner in SS FF; do \
+	    log=$(BUILD)/scan_enable_timing/$$corner.log; \
+	    NETLIST_FILE=$(TIMING_BASE).v SPEF_FILE=$(TIMING_BASE).spef SDC_FILE=constraints/shift.sdc CORNER=$$corner \
+	        $(TIMER) scripts/scan_enable_timing.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(scan_en|FAIL)' $$log; \
+	    if [ $$status -ne 0 ] || grep -q '^FAIL' $$log || [ $$(grep -c '^scan_en' $$log) -ne 4 ]; then \
+	        echo "scan-enable-timing: no complete report at $$corner, log $$log"; exit 1; fi; \
+	done
+
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
@@ -589,6 +603,10 @@ $(ECO_GDS): $(ECO_FINAL).def flow/gds.py
 
 eco-layout: $(ECO_FINAL).odb $(ECO_GDS) $(ECO_BUILD)/layout/func.figures $(ECO_BUILD)/layout/shift.figures $(ECO_FINAL).png
 	cat $(ECO_BUILD)/layout/func.figures $(ECO_BUILD)/layout/shift.figures
+
+# Small copy of the routed picture of release 1.1 for the README, committed
+doc/layout.png: $(ECO_FINAL).png
+	$(SCALE_PICTURE) $< $@
 
 # Hand-off views of release 1.1, made by the rules above from the ECO
 # database. The committed pin order is release 1.0's and must still hold.
