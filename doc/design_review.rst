@@ -18,7 +18,9 @@ and N2 were noted as open points rather than faults. M1 to M4 came from the
 protocol models and T1 from the testbench. L1 to L4 came from the layout
 runs that followed sign-off run 10 and from the trial top of the abstract,
 and V1 from the check of the timing models against the routed block. D1 is a
-fault of release 1.0 that release 1.1 fixes. The fixes below are part of the
+fault of release 1.0 that release 1.1 fixes, and D2 to D4 came from a
+review of release 1.1's change, which worked its cases through the patched
+RTL edge by edge. The fixes below are part of the
 Capuchin-MMU specification, and the numbers in parentheses are its sections,
 or sections of the Capuchin-MMU interface where marked.
 
@@ -193,15 +195,41 @@ and passed every own check.
 |     | switching together, and OpenSTA one  |          |                                      |                         |                          |
 |     | by one.                              |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| D1  | Release 1.0 with an armed refill     | Medium   | Release 1.1 clears ARM only when the | ``+test=parity``, its   | not in run 14; open      |
-|     | dropped. Two misses to one page      |          | injected refill is written. Each     | directed case "armed    | until release 1.1's      |
-|     | refill the array, and the first      |          | bank reports the outcome of a refill | refill dropped"         | parity run passes        |
+| D1  | Release 1.0 with an armed refill     | Medium   | Release 1.1 clears ARM only when the | ``+test=parity``, its   | fixed in release 1.1,    |
+|     | dropped. Two misses to one page      |          | injected refill is written. Each     | directed case "armed    | passed in runs 19 and    |
+|     | refill the array, and the first      |          | bank reports the outcome of a refill | refill dropped"         | 20; fails on release 1.0 |
 |     | refill is written with correct       |          | in its second cycle, one injection   |                         |                          |
 |     | parity. ARM is then set, and the     |          | is in flight at a time, and a write  |                         |                          |
 |     | second refill for the page is        |          | of INJECT starts an arming that an   |                         |                          |
 |     | dropped because its set holds the    |          | earlier injection does not clear     |                         |                          |
 |     | entry. ARM clears and no corrupt     |          | (3.4, interface 5.4).                |                         |                          |
 |     | entry is ever written.               |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| D2  | Release 1.1 with an injected entry   | Medium   | None in the hardware, which checks   | none; the directed      | fixed in the documents   |
+|     | that another probe of its set        |          | every probe as it must. The          | cases of the parity run |                          |
+|     | reaches first, for example both      |          | interface now names the next probe   | keep other probes away  |                          |
+|     | ports missing on one page. The       |          | of the set rather than the next      | from the set            |                          |
+|     | second refill of the page probes the |          | lookup of the page (interface 5.4).  |                         |                          |
+|     | set, logs the error and installs a   |          |                                      |                         |                          |
+|     | good entry, so the lookup that the   |          |                                      |                         |                          |
+|     | interface named finds no error.      |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| D3  | A configuration write while a refill | Low      | None yet. Entries carry their LPID,  | none                    | open, listed in the      |
+|     | waits at the head of the walker's    |          | so no lookup answer is wrong, and    |                         | release note             |
+|     | queue. The flush marks the refill    |          | the injection rules allow the refill |                         |                          |
+|     | stale at the edge at which the bank  |          | to take the injection or not. Found  |                         |                          |
+|     | may still grant it, so a stale       |          | in release 1.1's review, present in  |                         |                          |
+|     | refill can be installed, against     |          | 1.0.                                 |                         |                          |
+|     | rule 3 of 7.2.                       |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| D4  | Wording of release 1.1's rules. A    | Low      | Documents corrected (interface 5.4   | interface and           | fixed in the documents   |
+|     | walker entry with the injected       |          | and 7.2, specification 3.4).         | specification           |                          |
+|     | parity bit already wrong, installed  |          |                                      |                         |                          |
+|     | unchecked with ENABLE.PARITY = 0, is |          |                                      |                         |                          |
+|     | corrected by the injection. The 7.2  |          |                                      |                         |                          |
+|     | row left out the completion still on |          |                                      |                         |                          |
+|     | its way, and 3.4 gave the wrong edge |          |                                      |                         |                          |
+|     | for inject_busy in a core reset.     |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

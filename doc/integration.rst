@@ -22,7 +22,10 @@ after the command, passed except the comparison of the timing models with
 the routed block (section 10). Release 1.0 is commit ee17f07, which writes
 the views with the router's timer set as section 10 gives. Its release run
 16 rebuilt the same layout, byte for byte, with the same figures, and passed
-every own check. The slow corner is SS at 0.63 V and 100 °C, the typical corner
+every own check. Release 1.1 changes the error injection by an ECO on
+that routed database and keeps its pins and outline. Section 11 gives the
+figures that it changes, from its release run 20. The slow corner is SS at
+0.63 V and 100 °C, the typical corner
 TT at 0.70 V and 25 °C, and the fast corner FF at 0.77 V and 0 °C. Figures
 that rest on the macros' typical-only timing views or on the estimated
 macro powers are marked as estimates.
@@ -398,7 +401,7 @@ Ports                              Minimum delay (ps)  Worst hold slack at FF (p
 ``rst_n``                          0                   +34.2
 ``aresetn``                        0                   +12.2
 ``scan_in``                        0                   +10.7 (``scan_in[15]``)
-``scan_en``                        0                   not recorded¹
+``scan_en``, ``shift`` mode        0                   +73.5 (run 18), +73.4 (run 20)¹
 ``ls0_`` outputs                   0                   +48.1 (``ls0_rsp_ra[0]``)
 ``ls1_`` outputs                   0                   +47.7 (``ls1_rsp_ra[10]``)
 ``mnt_`` outputs                   0                   +49.2 (``mnt_ack_valid``)
@@ -407,10 +410,12 @@ Ports                              Minimum delay (ps)  Worst hold slack at FF (p
 ``scan_out``                       0                   +76.1 (``scan_out[15]``)
 =================================  ==================  =======================================
 
-¹ ``scan_en`` is held constant in each mode (section 9), so the sign-off
-timing has no hold path from it. The report keeps one path for each
-endpoint, so a port whose every endpoint has a worse path from elsewhere
-would also go unrecorded. Every other port group above has a figure.
+¹ ``scan_en`` is held at 0 in the ``func`` mode, and timed in the
+``shift`` mode since release 1.1 (section 9). Its figure is that of
+``make scan-enable-timing`` on the routed netlist of the run named. The
+report keeps one path for each endpoint, so a port whose every endpoint
+has a worse path from elsewhere would go unrecorded. Every other port
+group above has a figure.
 
 The worst hold slack of the block is +8.2 ps at FF, on the input
 ``axi_araddr[11]``, in both modes, and the ``shift`` mode has the same hold
@@ -460,7 +465,7 @@ Chain  Ports                              In, x (µm)  Out, x (µm)  Domain    L
 15     ``scan_in[15]``, ``scan_out[15]``  146.940     150.012      ``aclk``  101     yes
 =====  =================================  ==========  ===========  ========  ======  ========
 
-In the ``shift`` mode ``scan_en`` is 1 and the tester drives ``clk`` and
+In the ``shift`` mode the tester drives ``clk`` and
 ``aclk`` in phase at 100 MHz. Every port has 4,000 ps of external input and
 output delay and 0 ps of minimum delay. Chain 15, the AXI ports and
 ``aresetn`` count from the ``aclk`` registers and every other port from the
@@ -469,10 +474,23 @@ Run 14 measured +5.51 ns of setup slack at SS and +8.2 ps of hold slack at
 FF in this mode, and the scan shift simulation passed through all 16 chains
 (1,891 shift cycles).
 
-``scan_en`` itself is held constant in each mode, at 0 in ``func`` and at 1
-in ``shift``, so its change between capture and shift is timed in neither.
-The tester must let its buffer tree settle before the next clock edge. After
-a shift the block needs a power-on reset before functional use.
+``scan_en`` is held at 0 in the ``func`` mode. In the ``shift`` mode it is
+not held since release 1.1, because the tester switches it between shift
+and capture on the shift clock, and its setup and hold are timed at every
+scan flip-flop and clock gate test enable under the 4,000 ps budget of the
+other ports. The sign-off of both releases times these paths. The figures
+of ``make scan-enable-timing`` are listed below.
+
+=====================================  ===================  ===================
+``scan_en`` paths, ``shift`` mode      Release 1.0, run 18  Release 1.1, run 20
+=====================================  ===================  ===================
+Endpoints timed                        13,834               13,839
+Worst setup slack, SS                  +5.359 ns            +5.359 ns
+Worst hold slack at a flip-flop, FF    +73.5 ps             +73.4 ps
+Worst hold slack at a clock gate, FF   +163.8 ps            +163.9 ps
+=====================================  ===================  ===================
+
+After a shift the block needs a power-on reset before functional use.
 
 10 Hand-off views
 =================
@@ -578,7 +596,35 @@ passes only when each of them fails. It is not part of ``make signoff``
 and did not run in run 14. Run on the same views of commit e2f2023, it
 found all seven defects.
 
-11 Not checked
+11 Release 1.1
+==============
+
+Release 1.1 changes the error injection by an engineering change order on
+release 1.0's routed database (Capuchin-MMU releases, section 5). Its
+outline, pins, pin order, M7 bands and obstructions are those of release
+1.0. ``make check-eco-abstract`` finds the pins and obstructions of the two
+abstracts equal, and the committed pin order holds for the views of both.
+``make eco-views`` writes the views of section 10 from the ECO database
+into ``build/eco1/views``, and ``make eco-check-views`` runs the checks of
+section 10 on them. The figures that the chip sees change as listed below,
+from release run 20.
+
+===============================  ===========================  =========================================
+Figure                           Release 1.0, run 16          Release 1.1, run 20
+===============================  ===========================  =========================================
+Worst setup slack, ``func``, SS  +123.8 ps                    +111.5 ps
+Worst hold slack, FF             +8.2 ps, ``axi_araddr[11]``  +7.6 ps, scan link into ``u_miss1.reset``
+Scan chains 0, 5 and 15          901, 900 and 101 long        903, 902 and 102 long
+Chain 15 output                  inverted                     as shifted in
+Timing models against the block  within 0.88 ps               within 0.96 ps
+===============================  ===========================  =========================================
+
+The five registers that release 1.1 adds are clocked from leaves of the
+``clk`` and ``aclk`` trees and lie in chains 0, 5 and 15, just ahead of
+the registers given in the run record. Every other chain, and the order of
+every released register within its chain, is unchanged.
+
+12 Not checked
 ==============
 
 The items below were not checked in the release.
@@ -597,7 +643,6 @@ The items below were not checked in the release.
 * DRC outside the 131 of the die's 651 windows that the deck ran on,
   device extraction in LVS, and antenna rules, which the kit does not
   define.
-* The change of ``scan_en`` between the modes (section 9).
 * Dynamic IR drop and electromigration, for which the kit gives no current
   limits, and the drop of the chip's grid.
 * The density of the bank logic in the placed block.

@@ -343,9 +343,18 @@ clear. A write with ``axi_wstrb[0]`` = 0 changes nothing.
 The lookup that caused the refill and its ERAT entry are not affected,
 because the ERAT is filled from the checked walker entry. To reach the array
 check, the ERAT entry must be removed without touching the array (for
-example by a write of LPID with its current value). The next lookup of that
-page then finds the way with bad parity, logs it with SOURCE = 1, clears the
-way and walks again.
+example by a write of LPID with its current value). The next probe of the
+entry's set then finds the way with bad parity, logs it with SOURCE = 1 and
+clears the way, and a lookup of the page walks again. That probe is the
+next lookup of the page unless another probe of the set comes first: a
+lookup miss of another page in the set, a refill into the set, an
+invalidation that probes the set, or a partition sweep. For example, when
+both ports miss on one page, the second refill of the page probes the set
+after the injected first one is written, logs the error and installs a
+good entry. With ENABLE.PARITY = 0 no probe logs the error. The entry has
+bad parity bit GROUP only if the walker's entry had good parity, since an
+entry that already had that bit wrong, which is installed unchecked with
+ENABLE.PARITY = 0, has it corrected by the injection.
 
 The outcome of the special cases is listed below. Edges k and j are those of
 section 6.
@@ -368,7 +377,7 @@ section 6.
 | ``rst_n`` is sampled low at edge k while | An injected refill written at or before edge k+1 clears ARM  |
 | an injection is in flight.               | as above, and the reset removes that entry with all others   |
 |                                          | at edge k+2. A refill whose write would fall at edge k+2 or  |
-|                                          | later is not written, and ARM stays 1 because the ``aclk``   |
+|                                          | later is not kept, and ARM stays 1 because the ``aclk``      |
 |                                          | domain is not reset. The first refill granted after the      |
 |                                          | reset takes the injection.                                   |
 +------------------------------------------+--------------------------------------------------------------+
@@ -551,10 +560,12 @@ is listed below.
 | Two parity errors occur close together.  | The first is logged and the second sets OVERFLOW (section    |
 |                                          | 5.3).                                                        |
 +------------------------------------------+--------------------------------------------------------------+
-| INJECT is armed while refills are        | The first refill granted while no injection is in flight     |
-| granted.                                 | carries the error, and the refills granted while it is in    |
-|                                          | flight are written with correct parity. ARM clears once that |
-|                                          | entry is written (section 5.4).                              |
+| INJECT is armed while refills are        | The first refill granted while no injection is in flight,    |
+| granted.                                 | and while the completion of an earlier one is not still on   |
+|                                          | its way to the ``aclk`` domain, carries the error. The       |
+|                                          | refills granted while it is in flight are written with       |
+|                                          | correct parity. ARM clears once that entry is written        |
+|                                          | (section 5.4).                                               |
 +------------------------------------------+--------------------------------------------------------------+
 | An armed refill is dropped because its   | Nothing is written and ARM stays 1. The next refill granted  |
 | set already holds the entry.             | after the drop carries the error (section 5.4).              |

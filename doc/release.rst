@@ -1,13 +1,13 @@
 .. ------------------------------------------------------------------
-.. release.rst  Contents, sign-off and limits of release 1.0
+.. release.rst  Contents, sign-off and limits of the releases
 .. ------------------------------------------------------------------
 
-========================
-Capuchin-MMU release 1.0
-========================
+=====================
+Capuchin-MMU releases
+=====================
 
-1 Release
-=========
+1 Release 1.0
+=============
 
 Release 1.0 of Capuchin-MMU is commit ee17f07. It is the data-side address
 translation unit of one core, hardened as the flat ASAP7 block
@@ -129,3 +129,118 @@ The items below are open or were not checked in this release.
   pins without device extraction, and the kit defines no antenna rules.
 * The hold buffers (2,535) and the scan wiring between clock-gate groups
   add about 8% of routed wire against run 10.
+
+5 Release 1.1
+=============
+
+5.1 Change
+----------
+
+Release 1.1 is commit befbafa. It changes the error injection of
+release 1.0 by an engineering change order on release 1.0's routed
+database, and times ``scan_en`` in the ``shift`` mode. ARM now clears only
+when the refill that carries the injection has been written into a way
+macro. A refill that a bank drops leaves ARM set, and a later written
+refill carries the injection. One injection is in flight at a time, and a
+write of INJECT starts a new arming that an injection still in flight
+does not clear (Capuchin-MMU interface, section 5.4, and specification,
+section 3.4). In release 1.0 a dropped refill cleared ARM and no corrupt
+entry was ever written (Capuchin-MMU design review, finding D1).
+
+The change is held in ``eco/eco1/`` as an RTL patch and a testbench patch,
+which ``make`` applies to a copy under ``build/eco1/``. Release 1.0's RTL,
+testbench, flow scripts and settings are unchanged, and a clean build
+still gives its routed DEF, which ``make check-release-def`` compares with
+the SHA-256 digest of run 16's. The ECO stage adds the cones of the
+changed registers to that database, reuses released logic where a proof
+shows it equal, removes the gates that the change leaves without a load,
+and places, routes and repairs only the added logic. Its record is
+``runs/09-release-1.1.rst``.
+
+=================================  ==========================================
+Figure                             Release 1.1, run 20
+=================================  ==========================================
+Registers added, changed           5, 34
+Cells added, removed               87 (at most 346), 41
+Cells resized, moved               0, 0
+Nets rerouted                      605 (at most 1,156)
+Scan chains with added registers   0, 5 and 15 (903, 902 and 102 long)
+=================================  ==========================================
+
+``make eco-views`` writes the views of release 1.1 into
+``build/eco1/views`` by the rules of release 1.0. The abstract has the
+pins and obstructions of release 1.0's (``make check-eco-abstract``), and
+the pin order is unchanged.
+
+5.2 Sign-off
+------------
+
+Run 20, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit befbafa, took 43 minutes on 8 threads. It rebuilt release 1.0 to
+GDS and its views, whose routed DEF ``make check-release-def`` found equal
+to run 16's, applied the change, built the views of release 1.1, and ran
+the sign-off command on both configurations with the release bars.
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+
+The figures of both equal those that runs 18 and 19 recorded in
+``runs/signoff.csv``. The project's own checks of both releases followed
+and passed. For release 1.1 these are the scan shift simulation through
+all 16 chains with the five added registers (13,611 flip-flops, 1,895
+shift cycles), the four-state reset check of the patched RTL and of the
+ECO netlist, the placement, floorplan and scan rules on the ECO database,
+the comparison of its abstract with release 1.0's (766 pins and 30
+obstruction statements equal), and the checks of its views, whose timing
+models agree with the ECO database within 0.96 ps at every port, mode and
+corner. The eight planted faults of the change each failed the bench.
+
+5.3 Targets
+-----------
+
+The targets and the figures of release 1.1 are listed below where they
+differ from those of release 1.0 in section 3. The other figures of
+section 3 hold for release 1.1 as well, since its outline, pins and
+testbench figures are unchanged.
+
+========================  ==========================  =====================  =============================
+Target                    Limit                       Release 1.0, run 16    Release 1.1, run 20
+========================  ==========================  =====================  =============================
+Core clock at SS          900 MHz                     setup slack +123.8 ps  setup slack +111.5 ps
+Hold at FF                8 ps hold uncertainty       hold slack +8.2 ps     hold slack +7.6 ps
+Scan shift                100 MHz                     setup slack +5.51 ns   setup slack +5.37 ns
+``scan_en`` in ``shift``  timed at both corners       not timed              hold +73.4 ps, setup +5.36 ns
+Cell count                about 50,000                50,312 synthesized     49,930 synthesized
+Scan                      full scan, 16 chains        13,606 flip-flops      13,611 flip-flops
+Coverage                  90% lines and branches      98.8% and 97.9%        98.9% and 98.0%
+Timing models             each interface within 5 ps  within 0.88 ps         within 0.96 ps
+Cells added               at most 346                 not applicable         87
+Nets rerouted             at most 1,156               not applicable         605
+========================  ==========================  =====================  =============================
+
+5.4 Known limits
+----------------
+
+The limits of section 4 hold for release 1.1, except that ``scan_en`` is
+now timed in the ``shift`` mode, in the sign-off of both releases. The
+items below are added.
+
+* The change reuses released nets that the proof shows equal over up to
+  20 boundary values. Wider cones are copied, so some released logic is
+  duplicated.
+* The new registers hang on existing clock tree leaves. Two of them load
+  the leaf of ``u_miss1.reset``, which the clock now reaches later, so the
+  scan link into that register has the block's worst hold slack, +7.6 ps
+  at FF against +8.2 ps at the ``axi_araddr[11]`` input in release 1.0.
+* A refill at the head of the walker's queue can be granted at the edge at
+  which a configuration write marks it stale, and is then installed
+  (design review, finding D3, present in release 1.0 too). Entries carry
+  their LPID, so no lookup answer is wrong.
+* The 1.1 injection rules rest on the directed cases of the testbench's
+  ``parity`` run and on eight planted faults of the new logic. The 50
+  mutants that the sign-off command draws fall outside the change.
+

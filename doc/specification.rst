@@ -285,10 +285,10 @@ and the next refill takes the injection. While ``inject_busy`` is 1 no other
 refill is injected, in any bank.
 
 The local resets of ``u_walker`` and the banks are set at edge k+1 of a core
-reset (section 2.2) and clear ``inject_busy``. A refill written at edge k+1
-is counted. One whose write falls at edge k+2 reaches the macro with its
-valid bit cleared by the reset and is not counted, and a later one is
-cleared in the bank. ``inject_done_toggle`` keeps its value through a reset
+reset (section 2.2), and ``inject_busy`` clears at edge k+2. A refill
+written at edge k+1 is counted. One whose write falls at edge k+2 reaches
+the macro with its valid bit cleared by the reset and is not counted, and
+a later one is cleared in the bank. ``inject_done_toggle`` keeps its value through a reset
 of ``rst_n`` alone.
 
 ``u_axi`` flips ``inject_write_toggle`` at every write of INJECT, and clears
@@ -1043,7 +1043,9 @@ ready signal, which passes short logic after its registers. The other
 inputs are registered at once and the other outputs come from registers.
 The ``axi_`` paths are timed on the 2,222 ps ``aclk`` period. In the
 ``shift`` mode every port has 4,000 ps of external delay on the 10 ns
-period.
+period. Since release 1.1 that mode no longer holds ``scan_en`` at 1, so
+its paths to the scan flip-flops and the test enables of the clock gates
+are timed as well (Capuchin-MMU integration notes, section 9).
 
 8.8 Hold at macro inputs
 ------------------------
@@ -1121,6 +1123,36 @@ gate each ERAT entry, each SLB entry, each row of valid bits and the payload
 registers of each stage, while valid and control bits stay ungated. A gate's
 enable includes all reasons to write its registers, reset included where
 they reset.
+
+8.11 Functional changes after release
+-------------------------------------
+
+A functional change to a released block is made on the released routed
+database, so that the pins, the outline, the placement and the clock trees
+of the release stay as they are. The change's RTL is synthesized with the
+release's script, and the registers whose next state differs between the
+two synthesized netlists are found by simulating both from the same random
+values at every register output, input port and macro output, which are
+matched by name. The cones of logic that feed those registers in the new
+netlist are added to the database. Where a cone net carries the values of
+a released net in every random pattern, and the two cones also agree over
+every combination of their boundary values (at most 20 of them), the
+released net is used instead of the copy. The released gates that are then
+left without a load are removed.
+
+The added cells are placed in free sites near the cells they connect to,
+with every released cell locked. A new register takes the clock tree leaf
+and the scan enable net of the nearest released register of its clock,
+and enters the scan chain just ahead of it, so that it stays in its clock's
+chain and behind no clock gate. Only the nets whose pins changed are
+routed again. Repair may buffer those nets and size the added cells, never
+a released one. Setup is repaired up to 10 ps under the released block's
+own worst slack, so that the change costs the block at most 10 ps where
+repair can reach, and hold up to the release's margin of 5 ps, which every
+released path already meets. A change has its own sign-off configuration
+with the release's limits, a frozen table of what it keeps, and goals on
+its size set from the synthesized cones. Release 1.1 is such a change
+(section 3.4).
 
 9 Testbench figures
 ===================

@@ -33,12 +33,18 @@ last column.
 14  sign-off            e2f2023      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
 15  release sign-off    082c61d      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
 16  release sign-off    ee17f07      +123.8     0        +8.2       0         0        10,012       ``08-release.rst``
+17  ECO sign-off        c4cf9d5¹     +113.7     0        +8.3       0         0        10,023       ``09-release-1.1.rst``
+18  sign-off, both      bea1d7c      +123.8⁴    0        +8.2⁴      0         0        10,012⁴      ``09-release-1.1.rst``
+19  ECO sign-off        9d9828a      +111.5     0        +7.6       0         0        10,017       ``09-release-1.1.rst``
+20  release, both       befbafa      +111.5⁵    0        +7.6⁵      0         0        10,017⁵      ``09-release-1.1.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
 final form. ² Macro pins without an access point, before routing started.
 ³ Figures of the flow (``make layout``); the sign-off run of grid,
-routing, IR and DRC measured no timing.
+routing, IR and DRC measured no timing. ⁴ Release 1.0's figures; the ECO
+sign-off of the same run failed ``equiv`` and was stopped. ⁵ Release 1.1's
+figures; release 1.0's equal those of run 18.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -46,7 +52,11 @@ failed only the ``record`` check against run 10's figures. Run 14 signed
 off the release candidate from a clean clone and recorded its figures. Run
 15 passed the release bars on commit 082c61d, whose timing models then
 failed the project's own check, and run 16 signed off release 1.0, commit
-ee17f07.
+ee17f07. Runs 17 to 20 made release 1.1, an ECO on release 1.0's routed
+database: run 17 signed off the first ECO in the working folder, run 18
+recorded release 1.0's figures with ``scan_en`` timed from a clean clone,
+run 19 recorded those of the ECO in the working folder, and run 20 signed
+off both releases from a clean clone of commit befbafa.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and
