@@ -39,6 +39,18 @@ const
   -- Broken variant: tlbie_va restarts every request, not only its page.
   BROKEN_MARK_ALL         : false;
 
+  -- Refill request rules of release 1.2, of the flush gate alone, and of
+  -- release 1.3
+  RELEASE_1_2             : 0;
+  FLUSH_ONLY              : 1;
+  FIX                     : 2;
+  REFILL_RULE             : FIX;
+
+  -- Configuration writes per run, and the checks of their effect
+  CONFIG_WRITES           : 0;
+  CHECK_RESTART           : true;
+  CHECK_OLD_VALUES        : true;
+
   RESETS                  : 1;
   OPS                     : 1;
   LOOKUPS                 : 2;
@@ -63,18 +75,27 @@ type
 
   op_kind_t : enum { SLBMTE, SLBIE, TLBIE_VA, TLBIE_LPID };
 
-  -- doomed: removed by the op in progress; dead: by an acknowledged op
+  -- pending: from the register write w to w+1; flush: from w+1 to w+2
+  config_t  : enum { CONFIG_IDLE, CONFIG_PENDING, CONFIG_FLUSH };
+
+  -- doomed: removed by the op in progress; dead: by an acknowledged op;
+  -- restarted: held at a configuration flush; old: made before a
+  -- configuration write and still held after it
   ea_copy_t : record
-    page   : page_t;
-    slot   : slot_t;
-    doomed : boolean;
-    dead   : boolean;
+    page      : page_t;
+    slot      : slot_t;
+    doomed    : boolean;
+    dead      : boolean;
+    restarted : boolean;
+    old       : boolean;
   end;
 
   va_copy_t : record
-    page   : page_t;
-    doomed : boolean;
-    dead   : boolean;
+    page      : page_t;
+    doomed    : boolean;
+    dead      : boolean;
+    restarted : boolean;
+    old       : boolean;
   end;
 
   s0_t : record
@@ -225,6 +246,8 @@ type
     queue       : array [0..QUEUE-1] of refill_t;
     mnt         : maintenance_t;
     fabric_pending : boolean;
+    config      : config_t;
+    config_left : 0..CONFIG_WRITES;
   end;
 
 var
@@ -424,6 +447,25 @@ begin
   return !port_gated() & queue_count() + (st.walker_in.valid ? 1 : 0) < QUEUE;
 end;
 
+function refill_request() : boolean;
+begin
+  if !st.queue[0].valid | st.queue[0].stale | st.mnt.busy then
+    return false;
+  end;
+  if REFILL_RULE != RELEASE_1_2 & st.config = CONFIG_FLUSH then
+    return false;
+  end;
+  if REFILL_RULE = FIX & st.config = CONFIG_PENDING then
+    return false;
+  end;
+  return true;
+end;
+
+function config_ready() : boolean;
+begin
+  return !port_gated() & st.config = CONFIG_IDLE & st.config_left > 0;
+end;
+
 function refill_active() : boolean;
 begin
   return st.refill_wait > 0 | st.install.valid |
@@ -525,6 +567,48 @@ begin
   end;
 end;
 
+-- A configuration write restarts every request in flight. Copies held at
+-- the flush edge are marked restarted there, with the ERAT entries and a
+-- refill granted at that edge. Copies held just after the register write
+-- are marked old.
+procedure mark_config(var n : state_t; flush : boolean);
+begin
+  for p : port_t do
+    if holds_request(n.miss[p]) then
+      if flush then n.miss[p].segment.restarted := true; else n.miss[p].segment.old := true; end;
+      if n.miss[p].state = MC_RESULT then
+        if n.miss[p].result_hit then
+          if flush then n.miss[p].result.restarted := true; else n.miss[p].result.old := true; end;
+        end;
+      end;
+    end;
+  end;
+  for t : toggle_t do
+    for p : port_t do
+      if n.walks[t][p].valid then
+        if flush then n.walks[t][p].copy.restarted := true; else n.walks[t][p].copy.old := true; end;
+      end;
+    end;
+  end;
+  if n.walker_out.valid then
+    if flush then n.walker_out.copy.restarted := true; else n.walker_out.copy.old := true; end;
+  end;
+  if n.walker_in.valid then
+    if flush then n.walker_in.copy.restarted := true; else n.walker_in.copy.old := true; end;
+  end;
+  for i : 0..QUEUE-1 do
+    if n.queue[i].valid then
+      if flush then n.queue[i].copy.restarted := true; else n.queue[i].copy.old := true; end;
+    end;
+  end;
+  if flush then
+    if n.stage_a.valid & n.stage_a.source = SOURCE_REFILL then n.stage_a.copy.restarted := true; end;
+    for e : entry_t do
+      if n.erat[e].valid then n.erat[e].copy.restarted := true; end;
+    end;
+  end;
+end;
+
 procedure clear_for_reset(var n : state_t);
 begin
   for p : port_t do
@@ -563,6 +647,7 @@ begin
   n.mnt.busy := false;
   n.mnt.ack := false;
   n.mnt.gap := 0;
+  n.config := CONFIG_IDLE;
   if n.mnt.phase != MNT_IDLE then
     n.mnt.phase := MNT_AFTER_RESET;
     undefine n.mnt.since;
@@ -604,7 +689,8 @@ begin
 end;
 
 procedure clock(request : array [port_t] of input_t; op : op_t;
-                wk_ready : boolean; wk_response : walker_t; rst : boolean);
+                wk_ready : boolean; wk_response : walker_t; rst : boolean;
+                config_write : boolean);
 var
   n           : state_t;
   m           : maintenance_t;
@@ -637,6 +723,7 @@ var
   target      : way_t;
   found       : boolean;
   count       : queue_t;
+  flushing    : boolean;
 begin
   n := st;
 
@@ -779,6 +866,23 @@ begin
     n.mnt.busy := false;
   end;
 
+  -- Configuration write and flush
+  flushing := st.config = CONFIG_FLUSH;
+  switch st.config
+  case CONFIG_PENDING:
+    n.config := CONFIG_FLUSH;
+  case CONFIG_FLUSH:
+    n.config := CONFIG_IDLE;
+  end;
+  if config_write then
+    assert config_ready() "configuration write while not ready";
+    n.config := CONFIG_PENDING;
+    n.config_left := st.config_left - 1;
+  end;
+  if flushing then
+    inval_all := true;
+  end;
+
   -- ------------------------------------------------------------------------
   -- Bank arbitration: probe, refill, then misses in turn
   -- ------------------------------------------------------------------------
@@ -790,7 +894,7 @@ begin
       granted := SOURCE_PROBE;
       n.mnt.phase := MNT_PROBE_WAIT;
       n.mnt.wait := 2;
-    elsif st.queue[0].valid & !st.mnt.busy & !st.queue[0].stale then
+    elsif refill_request() then
       grant := true;
       granted := SOURCE_REFILL;
     elsif st.xbar[0] & (st.miss_turn = 0 | !st.xbar[1]) then
@@ -917,6 +1021,8 @@ begin
         copy := mc.segment;
         copy.doomed := copy.doomed | mc.result.doomed;
         copy.dead := copy.dead | mc.result.dead;
+        copy.restarted := copy.restarted | mc.result.restarted;
+        copy.old := copy.old | mc.result.old;
         assert !n.response[q].valid "response register written twice";
         n.response[q].valid := true;
         n.response[q].seq := mc.seq;
@@ -978,6 +1084,8 @@ begin
           n.walker_out.copy.page := st.miss[q].segment.page;
           n.walker_out.copy.doomed := false;
           n.walker_out.copy.dead := false;
+          n.walker_out.copy.restarted := st.miss[q].segment.restarted;
+          n.walker_out.copy.old := st.miss[q].segment.old;
           n.miss[q].state := MC_WALK_WAIT;
           n.miss[q].toggle := k;
         end;
@@ -999,6 +1107,8 @@ begin
       copy := mc.segment;
       copy.doomed := copy.doomed | st.walker_in.copy.doomed;
       copy.dead := copy.dead | st.walker_in.copy.dead;
+      copy.restarted := copy.restarted | st.walker_in.copy.restarted;
+      copy.old := copy.old | st.walker_in.copy.old;
       assert !n.response[p].valid "response register written twice";
       n.response[p].valid := true;
       n.response[p].seq := mc.seq;
@@ -1055,6 +1165,8 @@ begin
         undefine n.miss[q].segment.slot;
         n.miss[q].segment.doomed := false;
         n.miss[q].segment.dead := false;
+        n.miss[q].segment.restarted := false;
+        n.miss[q].segment.old := false;
       elsif !st.s1[q].slb_hit then
         n.response[q].valid := true;
         n.response[q].seq := st.s1[q].seq;
@@ -1112,6 +1224,8 @@ begin
         n.s1[q].segment.slot := slb_slot(page);
         n.s1[q].segment.doomed := false;
         n.s1[q].segment.dead := false;
+        n.s1[q].segment.restarted := false;
+        n.s1[q].segment.old := false;
         if m.phase = MNT_BROADCAST | m.phase = MNT_SLB_CLEAR then
           if m.kind = SLBMTE | m.kind = SLBIE then
             doom_ea(m, n.s1[q].segment);
@@ -1163,6 +1277,20 @@ begin
         if marks(m, n.queue[i].copy.page) | (pushed & i = pushed_at) then
           n.queue[i].stale := true;
         end;
+      end;
+    end;
+  end;
+
+  -- The configuration flush marks every request, like an op of kind all
+  if flushing then
+    for q : port_t do
+      if (holds_request(st.miss[q]) & holds_request(n.miss[q])) | enters[q] then
+        n.miss[q].stale := true;
+      end;
+    end;
+    for i : 0..QUEUE-1 do
+      if n.queue[i].valid then
+        n.queue[i].stale := true;
       end;
     end;
   end;
@@ -1230,6 +1358,13 @@ begin
     bury_all(n);
   end;
 
+  if config_write then
+    mark_config(n, false);
+  end;
+  if flushing then
+    mark_config(n, true);
+  end;
+
   st := n;
 end;
 
@@ -1247,8 +1382,10 @@ begin
   return true;
 end;
 
-ruleset r0 : input_t; r1 : 0..1; op : op_t; wk_ready : boolean; wk_response : walker_t; rst : boolean do
+ruleset r0 : input_t; r1 : 0..1; op : op_t; wk_ready : boolean; wk_response : walker_t; rst : boolean;
+        cw : 0..CONFIG_WRITES do
   rule "clock"
+    (cw = 0 | (config_ready() & !rst)) &
     (r0 = 0 | request_ready(0)) &
     (r1 = 0 | request_ready(1)) &
     op_allowed(op) &
@@ -1263,7 +1400,7 @@ ruleset r0 : input_t; r1 : 0..1; op : op_t; wk_ready : boolean; wk_response : wa
   begin
     request[0] := r0;
     request[1] := r1;
-    clock(request, op, wk_ready, wk_response, rst);
+    clock(request, op, wk_ready, wk_response, rst, cw != 0);
   end;
 end;
 
@@ -1311,6 +1448,8 @@ begin
   st.ways[0].copy.page := 0;
   st.ways[0].copy.doomed := false;
   st.ways[0].copy.dead := false;
+  st.ways[0].copy.restarted := false;
+  st.ways[0].copy.old := false;
   for t : toggle_t do
     for p : port_t do
       st.busy[t][p] := false;
@@ -1328,6 +1467,8 @@ begin
   st.mnt.ack := false;
   st.mnt.gap := 0;
   st.fabric_pending := false;
+  st.config := CONFIG_IDLE;
+  st.config_left := CONFIG_WRITES;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -1354,6 +1495,16 @@ invariant "ERAT entry agrees with its SLB slot"
   forall e : entry_t do st.erat[e].valid ->
     (st.slb[st.erat[e].copy.slot].valid & st.slb[st.erat[e].copy.slot].esid = st.erat[e].copy.page)
   end;
+
+invariant "array installs nothing restarted by a configuration write"
+  CHECK_RESTART -> forall w : way_t do st.ways[w].valid -> !st.ways[w].copy.restarted end;
+
+invariant "ERAT fills nothing restarted by a configuration write"
+  CHECK_RESTART -> forall e : entry_t do st.erat[e].valid -> !st.erat[e].copy.restarted end;
+
+invariant "no refill made before a configuration write is granted after it"
+  CHECK_OLD_VALUES ->
+    !(st.stage_a.valid & st.stage_a.source = SOURCE_REFILL & st.stage_a.copy.old);
 
 invariant "lookup answered within the progress bound"
   PROGRESS_BOUND = 0 | forall p : port_t do st.lsu[p].age < PROGRESS_BOUND end;
