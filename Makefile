@@ -409,7 +409,7 @@ sim:
 # Protocol models, outside continuous integration
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
-	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model all rules
 
 # A clean rebuild to GDS, the whole sign-off and the project's own checks
 # on the routed netlist. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -420,18 +420,20 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-release-def check-placed check-floorplan check-views scan-shift reset-check
 
 # Release 1.0 is rebuilt and signed off first, then the ECO of release
-# 1.1 on its routed database and the spares of release 1.2 on 1.1's.
-# All three sign-offs and all own checks run, and the target fails at
-# the end when one of them failed.
+# 1.1 on its routed database, the spares of release 1.2 on 1.1's and the
+# metal fix of release 1.3 on 1.2's. All four sign-offs and all own
+# checks run, and the target fails at the end when one of them failed.
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
 	$(MAKE) eco-layout eco-views
 	$(MAKE) spare-layout spare-views
+	$(MAKE) fix-synth fix-layout fix-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(SPARE).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
@@ -439,6 +441,7 @@ signoff:
 	else echo "own checks of release 1.0 passed: $(OWN_CHECKS)"; fi; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) spare-checks || status=1; \
+	$(MAKE) fix-checks || status=1; \
 	exit $$status
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
@@ -829,6 +832,197 @@ spare-checks:
 	echo "own checks of release 1.2 passed: $(SPARE_OWN_CHECKS)"
 
 # ------------------------------------------------------------------
+# Metal-only fix of release 1.3
+# ------------------------------------------------------------------
+
+# Release 1.3 fixes review finding D3 on release 1.2's spares, in the
+# metal and via layers alone. Its RTL and testbench are release 1.1's
+# patched sources with the patches of the fix on top.
+FIX            := eco3
+FIX_DIR        := eco/$(FIX)
+FIX_BUILD      := $(BUILD)/$(FIX)
+FIX_DESIGN     := $(FIX_BUILD)/design.json
+
+.PHONY: fix-sources fix-synth
+
+$(FIX_DESIGN): $(ECO_DESIGN) $(FIX_DIR)/rtl.patch $(FIX_DIR)/tb.patch
+	rm -rf $(FIX_BUILD)/rtl $(FIX_BUILD)/tb
+	mkdir -p $(FIX_BUILD)
+	cp -r rtl tb $(FIX_BUILD)/
+	cp design.json $@
+	for patch in $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch $(FIX_DIR)/rtl.patch $(FIX_DIR)/tb.patch; do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FIX_BUILD) < $$patch || exit 1; \
+	done
+	sed -i 's#^rtl/#$(FIX_BUILD)/rtl/#' $(FIX_BUILD)/rtl/files.f
+	sed -i -e 's#"rtl/#"$(FIX_BUILD)/rtl/#g' -e 's#"tb/#"$(FIX_BUILD)/tb/#g' $@
+
+fix-sources: $(FIX_DESIGN)
+
+# Synthesis of the patched RTL with the release's script and settings,
+# the reference that the layout's netlist is proved against
+FIX_NETLIST    := $(FIX_BUILD)/synth/$(DESIGN).v
+
+$(FIX_NETLIST): $(FIX_DESIGN) $(FUNC_SDC) $(SETTINGS) tools/synth.tcl
+	mkdir -p $(dir $@)
+	RTL_FILES=$(FIX_BUILD)/rtl/files.f SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(dir $@) THREADS=$(THREADS) \
+	    $(SYNTHESIS) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; false)
+	cat $(dir $@)units.rpt
+
+fix-synth: $(FIX_NETLIST)
+
+# The fix on release 1.2's routed database. The gate list names the
+# spares' kinds and the released pins they join, and the stage picks the
+# spares, cuts the freed pins' wires, routes the new connections on the
+# planned layers with every other wire held, and splices them in.
+FIX_LAYOUT     := $(FIX_BUILD)/layout
+FIX_PLAN       := $(FIX_LAYOUT)/plan
+FIX_FINAL      := $(FIX_LAYOUT)/$(DESIGN)
+FIX_GDS        := $(FIX_BUILD)/gds/$(DESIGN).gds
+FIX_VIEWS      := $(FIX_BUILD)/views
+FIX_CLUSTER    := $(SPARE_PREFIX)c51
+FIX_MASKS      := V1,M2,V2,M3
+FIX_ROUTING    := M2-M3
+FIX_NETS       := d3_*,$(FIX_CLUSTER)_*
+METAL_ECO      := $(PYTHON) scripts/metal_eco.py
+METAL_LEFS     := --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: fix-layout fix-diff fix-views fix-diff-defect fix-rules-defect check-release-1.2-def check-release-1.2-def-defect fix-rules
+.PHONY: check-fix-abstract fix-scan-shift fix-reset-check fix-check-placed fix-check-floorplan fix-check-views
+.PHONY: fix-coverage fix-reach fix-checks
+
+$(FIX_PLAN)/plan.json: $(SPARE_FINAL).def $(FIX_DIR)/gates.txt scripts/metal_eco.py
+	mkdir -p $(dir $@)
+	$(METAL_ECO) plan $(METAL_LEFS) --def $(SPARE_FINAL).def --gates $(FIX_DIR)/gates.txt --cluster $(FIX_CLUSTER) \
+	    --layers $(FIX_MASKS) --out $(dir $@) > $(dir $@)plan.log 2>&1 || (tail -20 $(dir $@)plan.log; false)
+	cat $(dir $@)plan.log
+
+$(FIX_PLAN)/cut.def $(FIX_PLAN)/scratch.def $(FIX_PLAN)/changed.txt: $(FIX_PLAN)/plan.json ;
+
+$(FIX_PLAN)/routed.def: $(FIX_PLAN)/scratch.def flow/metal_route.tcl $(SETTINGS) $(LAYOUT_HOOK)
+	THREADS=$(THREADS) STAGE_DIR=$(dir $@) SCRATCH_DEF=$< FIX_LAYERS=$(FIX_ROUTING) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	    $(LAYOUT) flow/metal_route.tcl > $(dir $@)route.log 2>&1 || (tail -20 $(dir $@)route.log; false)
+	grep '^Metal route' $(dir $@)route.log
+
+$(FIX_LAYOUT)/fix.def: $(FIX_PLAN)/routed.def $(FIX_PLAN)/cut.def
+	$(METAL_ECO) splice $(METAL_LEFS) --cut $(FIX_PLAN)/cut.def --routed $< --plan $(FIX_PLAN)/plan.json \
+	    --violations $(FIX_PLAN)/route_drc.rpt --out $@
+
+$(FIX_LAYOUT)/fix.odb: $(FIX_LAYOUT)/fix.def flow/def_to_db.tcl $(SETTINGS)
+	DEF_FILE=$< DB_FILE=$@ $(LAYOUT) flow/def_to_db.tcl > $(FIX_LAYOUT)/def_to_db.log 2>&1 || (tail -20 $(FIX_LAYOUT)/def_to_db.log; false)
+
+$(FIX_FINAL).odb: $(FIX_LAYOUT)/fix.odb $(FIX_PLAN)/changed.txt flow/metal_eco.tcl flow/load.tcl $(SETTINGS) $(LAYOUT_HOOK)
+	$(LAYOUT_ENV) STAGE_DIR=$(dir $@) CHECKPOINT=$< FIX_PLAN=$(FIX_PLAN)/changed.txt $(TREE_ENV) \
+	    $(LAYOUT) flow/metal_eco.tcl > $(dir $@)eco.log 2>&1 || (tail -20 $(dir $@)eco.log; false)
+	grep -E '^(Metal fix|Design with|Corner|Changed path)' $(dir $@)eco.log
+
+$(FIX_FINAL).def $(FIX_FINAL).v $(FIX_FINAL).spef: $(FIX_FINAL).odb ;
+
+# What the fix changed against release 1.2: cells, and each net's metal
+# and via layers, which must stay within the planned masks
+fix-diff: $(FIX_FINAL).def
+	$(METAL_ECO) diff $(METAL_LEFS) --before $(SPARE_FINAL).def --after $(FIX_FINAL).def --layers $(FIX_MASKS) \
+	    --nets '$(FIX_NETS),$(shell tr '\n' ',' < $(FIX_PLAN)/changed.txt)' | tee $(FIX_LAYOUT)/diff.txt
+
+$(FIX_LAYOUT)/%.figures: $(FIX_FINAL).odb flow/report.tcl constraints/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(FIX_LAYOUT) CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
+	    $(LAYOUT) flow/report.tcl > $(FIX_LAYOUT)/report_$*.log 2>&1 || (tail -20 $(FIX_LAYOUT)/report_$*.log; false)
+
+$(FIX_GDS): $(FIX_FINAL).def flow/gds.py
+	$(call stream,$(FIX_FINAL).def,$@)
+
+fix-layout: $(FIX_FINAL).odb $(FIX_GDS) $(FIX_LAYOUT)/func.figures $(FIX_LAYOUT)/shift.figures
+	cat $(FIX_LAYOUT)/func.figures $(FIX_LAYOUT)/shift.figures
+	$(MAKE) fix-diff
+
+FIX_OVERRIDES = FINAL=$(FIX_FINAL) GDS=$(FIX_GDS) VIEWS=$(FIX_VIEWS)
+
+fix-views: $(FIX_FINAL).odb $(FIX_GDS)
+	$(MAKE) views $(FIX_OVERRIDES)
+
+# A wire moved on M4 must fail the layer rule of the difference
+fix-diff-defect: $(FIX_FINAL).def
+	mkdir -p $(FIX_BUILD)/defect
+	sed 's/M4 ( 150561 99804 ) ( 186201 \* )/M4 ( 150561 99804 ) ( 186165 * )/' $(FIX_FINAL).def > $(FIX_BUILD)/defect/moved_m4.def
+	! cmp -s $(FIX_FINAL).def $(FIX_BUILD)/defect/moved_m4.def
+	! $(METAL_ECO) diff $(METAL_LEFS) --before $(SPARE_FINAL).def --after $(FIX_BUILD)/defect/moved_m4.def \
+	    --layers $(FIX_MASKS) > $(FIX_BUILD)/defect/diff.log 2>&1
+	grep '^FAIL   net5044 changed on M4' $(FIX_BUILD)/defect/diff.log
+	@echo "fix-diff: the wire moved on M4 was found"
+
+# The routed database that a clean build gives must be release 1.2's
+RELEASE_1_2_DEF := eco/release-1.2.sha256
+
+check-release-1.2-def: $(SPARE_FINAL).def
+	sha256sum --check $(RELEASE_1_2_DEF)
+	@echo "check-release-1.2-def: $(SPARE_FINAL).def is release 1.2's routed DEF"
+
+check-release-1.2-def-defect: $(SPARE_FINAL).def
+	mkdir -p $(FIX_BUILD)/check_release
+	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(SPARE_FINAL).def > $(FIX_BUILD)/check_release/$(notdir $(SPARE_FINAL)).def
+	! (cd $(FIX_BUILD)/check_release && sed 's#$(SPARE_FINAL)#$(notdir $(SPARE_FINAL))#' $(abspath $(RELEASE_1_2_DEF)) | sha256sum --check)
+	@echo "check-release-1.2-def: the changed DEF was found"
+
+# The documents carry the rules that the fix changes
+fix-rules:
+	patch -p1 -R --dry-run --fuzz=0 -s < $(FIX_DIR)/rules.patch
+	@echo "fix-rules: the specification and interface hold $(FIX_DIR)/rules.patch"
+
+# Documents without the hold of section 7.4 must fail
+fix-rules-defect:
+	rm -rf $(FIX_BUILD)/defect/rules && mkdir -p $(FIX_BUILD)/defect/rules
+	cp -r doc $(FIX_BUILD)/defect/rules/
+	sed -i '/^refill request itself/d' $(FIX_BUILD)/defect/rules/doc/specification.rst
+	! cmp -s doc/specification.rst $(FIX_BUILD)/defect/rules/doc/specification.rst
+	! patch -p1 -R --dry-run --fuzz=0 -s -d $(FIX_BUILD)/defect/rules < $(FIX_DIR)/rules.patch > $(FIX_BUILD)/defect/rules.log 2>&1
+	@echo "fix-rules: the documents without the hold were found"
+
+# The abstract of release 1.3 has the pins and obstructions of 1.0's
+check-fix-abstract: $(VIEWS)/$(DESIGN).lef
+	$(MAKE) $(FIX_VIEWS)/$(DESIGN).lef $(FIX_OVERRIDES)
+	$(PYTHON) scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(FIX_VIEWS)/$(DESIGN).lef
+
+# Scan shift through release 1.1's chains, which the fix leaves alone
+fix-scan-shift:
+	$(MAKE) scan-shift CHECK_NETLIST=$(FIX_FINAL).v STITCH_LOG=$(ECO_CHAINS) SCAN_DIR=$(FIX_BUILD)/scan_shift \
+	    SCAN_SPARES=$(SPARE_PREFIX)
+
+fix-reset-check: $(FIX_DESIGN)
+	$(MAKE) reset-check RESET_RTL_LIST=$(FIX_BUILD)/rtl/files.f CHECK_NETLIST=$(FIX_FINAL).v RESET_DIR=$(FIX_BUILD)/reset_check
+
+fix-check-placed: $(FIX_FINAL).def
+	PLACED_DEF=$(FIX_FINAL).def $(VIEWER) scripts/check_placed.tcl
+
+fix-check-floorplan: $(FIX_FINAL).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/floorplan.def PLACED_DEF=$(FIX_FINAL).def SPARE_PREFIX=$(SPARE_PREFIX) \
+	    $(VIEWER) scripts/check_floorplan.tcl
+
+fix-check-views:
+	$(MAKE) check-views $(FIX_OVERRIDES) SLACK_DIR=$(FIX_VIEWS)/slack
+
+# The spares that remain still cover every logic cell within the reach
+fix-coverage: $(FIX_FINAL).def scripts/spare_fit.py
+	$(SPARE_FIT) --def $(FIX_FINAL).def --coverage --max-distance $(SPARE_REACH) --used $(FIX_PLAN)/spares.txt
+
+# The reach on release 1.3's setup margin at SS in sign-off
+FIX_MARGIN_PS := 109.5
+
+fix-reach: scripts/spare_reach.tcl
+	mkdir -p $(FIX_BUILD)
+	$(MAKE) --no-print-directory spare-reach SPARE_MARGIN_PS=$(FIX_MARGIN_PS) SPARE_BUILD=$(FIX_BUILD)
+
+# The project's own checks on release 1.3
+FIX_OWN_CHECKS := check-release-1.2-def fix-diff fix-rules fix-scan-shift fix-reset-check fix-check-placed \
+                  fix-check-floorplan check-fix-abstract fix-check-views fix-coverage fix-reach
+
+fix-checks:
+	@failed=""; for check in $(FIX_OWN_CHECKS); do \
+	    $(MAKE) -j3 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.3 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.3 passed: $(FIX_OWN_CHECKS)"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -839,9 +1033,9 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # so: $(call ci_passed,NAME)
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
-# Bench checks of releases 1.0 and 1.1 first (release 1.2 has 1.1's RTL
-# and testbench), then the flow through placement with its checks. Make stops at the first step that fails, before that
-# step is listed.
+# Bench checks of releases 1.0, 1.1 and 1.3 first (release 1.2 has 1.1's
+# RTL and testbench), then the flow through placement with its checks.
+# Make stops at the first step that fails, before that step is listed.
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
 	@rm -f $(CI_PASSED)
@@ -852,6 +1046,11 @@ ci:
 	@$(call ci_passed,bench checks of release 1.1)
 	$(SIGNOFF) validate signoff/$(DESIGN)_$(SPARE).toml
 	@$(call ci_passed,configuration of release 1.2)
+	$(MAKE) fix-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml --only $(CI_CHECKS),faults --out $(BUILD)/signoff/ci_$(FIX)
+	@$(call ci_passed,bench checks and planted faults of release 1.3)
+	$(MAKE) fix-rules
+	@$(call ci_passed,rules of release 1.3 in the documents)
 	$(MAKE) place
 	@$(call ci_passed,placement)
 	$(MAKE) check-placed

@@ -540,6 +540,12 @@ is listed below.
 |                                          | handshake reflect the new LPID and ENABLE. Earlier responses |
 |                                          | may reflect either value.                                    |
 +------------------------------------------+--------------------------------------------------------------+
+| A configuration write meets a queued     | The refill waits from the edge at which the register is      |
+| refill.                                  | written until the flush two ``clk`` edges later, and a       |
+|                                          | refill still queued then is dropped, so no translation       |
+|                                          | walked with the old LPID or ENABLE is installed after the    |
+|                                          | write. A later lookup of the page walks again.               |
++------------------------------------------+--------------------------------------------------------------+
 | A read and a write of one register       | The read returns the new value when its AR handshake is at   |
 | overlap.                                 | or after the edge at which ``axi_bvalid`` rises for the      |
 |                                          | write, and the old value otherwise.                          |

@@ -251,8 +251,9 @@ cycle to its latency for each lost grant.
 
 A walk response accepted at edge R enters the refill queue of ``u_walker``
 at R+1. The head of the queue asks for its bank through the crossbar while
-no maintenance operation is in progress, so a refill is granted at edge R+2
-at the earliest. With G the edge at which the bank grants the refill, the
+no maintenance operation is in progress and no configuration write is
+taking effect (section 7.4), so a refill is granted at edge R+2 at the
+earliest. With G the edge at which the bank grants the refill, the
 refill passes the bank as listed below.
 
 ======  ====================================================================
@@ -656,7 +657,8 @@ maintenance stream. Edge a is the edge at which an operation is accepted.
    again in the ERAT and the SLB after the operation. ERAT hits continue.
 #. ERAT invalidations and SLB writes happen at edge a+1 or later. An ERAT
    fill at the edge of an ERAT invalidation is dropped. Refills are not
-   granted while ``mnt_busy`` is 1, and the probe, the sweep and the clear
+   granted while ``mnt_busy`` is 1, nor at the two edges of a
+   configuration write that section 7.4 gives, and the probe, the sweep and the clear
    of the array start only when no refill is in flight in any bank, so an
    install that finished before them is seen.
 #. ``mnt_ack_valid`` is set no earlier than two edges after the last ERAT
@@ -703,10 +705,22 @@ requests, and invalidates the whole ERAT at edge a+1 or later, following
 rules 2 and 3 but without raising ``mnt_busy`` and without an acknowledge.
 The start of an ``aclk``-domain reset counts as a configuration write. For
 both, the stale marking and the ERAT invalidation must come at or after the
-edge at which LPID and ENABLE take their new values, so that no translation
-made with the old values is installed later. The bound from which lookups
+edge at which LPID and ENABLE take their new values, so that every
+translation made with the old values is either installed no later than the
+flush edge or dropped. The bound from which lookups
 see the new values is given in the Capuchin-MMU interface, sections 6 and
 7.2.
+
+A configuration write raises no ``mnt_busy``, so ``u_walker`` holds its
+refill request itself. With w the edge at which ``cfg_write_toggle`` flips,
+``config_pending`` (``cfg_write_toggle`` unlike ``cfg_seen``) is 1 in the
+cycle after w, ``config_flush`` is 1 in the cycle after w+1, and the refill
+queue marks its entries stale at edge w+2. The request is held while either
+is 1, so no refill is granted at edge w+1 or w+2. A refill that the flush
+marks stale is then popped without a grant, and no refill still queued when
+LPID and ENABLE took their new values is installed. Releases 1.0 to 1.2
+held neither cycle (Capuchin-MMU design review, finding D3), and release
+1.3 adds the hold in the metal and via layers (section 8.13).
 
 8 Floorplan and clocking
 ========================
@@ -1357,19 +1371,112 @@ streets a third cluster each, and each cluster a third NOR2 and a second
 NOR3.
 
 Review finding D3 (Capuchin-MMU design review) is fixed by holding the
-walker's refill request in a configuration flush cycle as it is held while
+walker's refill request from the edge at which a configuration write lands
+until its flush has marked the queue (section 7.4), as it is held while
 ``mnt_busy`` is 1. At gate level, ``u_walker._3539_`` is the OR3 that
 forms the inverted refill request from the state of the queue's head and
-``mnt_busy``. Its pin C moves from ``mnt_busy`` to a NAND2 of ``mnt_busy``
-inverted and the QN output of ``u_maint.config_flush``, so that it sees
-``mnt_busy`` or ``config_flush``. A stale head is then popped without a
-grant, as during an operation, and an armed injection waits for the next
-granted refill. The fix needs one ``INVx1`` at (185.6, 99.6) µm, at the
-end of the ``mnt_busy`` net, and one ``NAND2x1`` at (183.3, 94.7) µm,
-between the flush register and the OR3, and no register. Both fit in
-cluster ``spare_c51``, 13.0 µm away at most, and the two cases fit
-together as well.
+``mnt_busy``. Its pin C moves from ``mnt_busy`` to a NAND3 of ``mnt_busy``
+inverted, the QN output of ``u_maint.config_flush`` and an XOR2 of
+``cfg_write_toggle`` and the QN output of ``u_maint.cfg_seen``, so that it
+sees ``mnt_busy``, ``config_flush`` or a write that is not yet flushed. A
+stale head is then popped without a grant, as during an operation, and an
+armed injection waits for the next granted refill. The fix needs one
+``INVx1`` at (185.6, 99.6) µm, at the end of the ``mnt_busy`` net, one
+``XOR2x1`` at (178.8, 80.7) µm, beside ``cfg_seen``, and one ``NAND3x1`` at
+(182.2, 92.2) µm, between the flush register and the OR3, and no register.
+All three fit in cluster ``spare_c51``, 13.1 µm away at most, and the two
+cases fit together, the farthest spare 33.45 µm from its logic. Release
+1.2 first sized a NAND2 for the flush cycle alone. The pipeline model
+(section 10) found the cycle after the write open as well, so the case
+was brought to the three gates.
 
+8.13 Metal fix of review finding D3
+-----------------------------------
+
+Release 1.3 makes the fix of section 8.12.4 on release 1.2's routed
+database, in the metal and via layers alone. Every cell of the base layers
+keeps its place and size, fill included, and the spares keep their names.
+The gate list is ``eco/eco3/gates.txt``, which names each gate's kind and
+the released pins whose nets its inputs join. The stage picks the free
+spares of each kind in cluster ``spare_c51`` nearest those pins.
+
+The gates and their connections are listed below. The new nets carry the
+prefix ``d3_``.
+
+==========  =====================  ==========  =============================================  ==================
+Gate        Spare                  Cell        Inputs                                         Output
+==========  =====================  ==========  =============================================  ==================
+busy        ``spare_c51_inv_1``    INVx1       A: ``mnt_busy`` (``net5044``)                  ``d3_busy``
+settled     ``spare_c51_xor2_0``   XOR2x1      A: ``cfg_write_toggle`` (``net10010``, the     ``d3_settled``
+                                               hold buffer ahead of ``cfg_seen`` D),
+                                               B: ``cfg_seen`` QN (``u_maint._120_``)
+hold        ``spare_c51_nand3_0``  NAND3x1     A: ``d3_busy``, B: ``config_flush`` QN         ``d3_hold``, to
+                                               (``u_maint._119_``), C: ``d3_settled``         ``u_walker._3539_`` C
+==========  =====================  ==========  =============================================  ==================
+
+``d3_settled`` is 1 while no write is pending, so ``d3_hold`` is
+``mnt_busy`` or ``config_flush`` or ``config_pending``, and the OR3 holds
+the request in all three.
+
+The connections that the fix breaks are listed below. Each break takes
+away the V1 via on the pin and the wire on M2 and M3 that then leads
+nowhere, and nothing on other layers.
+
+==============================  ====================  ==============================================
+Pin                             Leaves                Wire taken away
+==============================  ====================  ==============================================
+``u_walker._3539_`` C           ``net5044``           V1 via, M2 stub and V2 via; the M4 branch and
+                                                      its M3 landing stay and feed the inverter
+``spare_c51_inv_1`` A           ``spare_c51_low_0``   V1 via and an M2 stub
+``spare_c51_xor2_0`` A and B    ``spare_c51_low_0``   V1 vias, an M2 stub, an M3 stub, three V2 vias
+``spare_c51_nand3_0`` A, B, C   ``spare_c51_high``    V1 vias, an M2 stub and a V2 via
+==============================  ====================  ==============================================
+
+8.13.1 Layers
+~~~~~~~~~~~~~
+
+A fix in fewer masks costs less, so the layers were taken from the bottom
+up. The spares' pins lie on M1, so every connection needs V1 vias, and M2,
+which runs east to west only, cannot cover the 5 to 14 µm that separate
+the cluster from the released nets to the north and south. The fix
+therefore uses V1, M2, V2 and M3, four masks. M1 and all layers from V3 up
+keep every shape. Each released net is joined at its nearest M3 wire,
+which lies between 5.8 and 13.7 µm from its spare pin, and ``mnt_busy``
+at the M3 landing that the old branch to pin C leaves. The router keeps
+every new V1 via inside the pin shape that it lands on, so that its pad
+adds nothing to M1.
+
+The new connections are routed with every net within 20 µm of the fix held
+as fixed wiring, so that no released wire moves, and the stage lists every
+net whose wiring differs from release 1.2 with its added and removed
+length and its layers. The sign-off configuration freezes M1, M4 to M9 and
+V3 to V9, and the base layers.
+
+8.13.2 Timing
+~~~~~~~~~~~~~
+
+The fix adds two gates to the refill request's path and loads four
+released nets with one input each and 6 to 14 µm of wire. The stage times
+every path through a pin of a changed net at both corners, on its own
+extraction. The worst of them are listed below against the block's worst
+slack in the same timer (+100.5 ps setup at SS, +7.6 ps hold at FF).
+
+=====================  ===================  ==================
+Net                    Setup at SS (ps)     Hold at FF (ps)
+=====================  ===================  ==================
+``net5044``            +144.7               +84.1
+``net10010``           +154.8               +43.7
+``u_maint._119_``      +225.8               +42.2
+``u_maint._120_``      +229.2               +31.0
+``d3_busy``            +176.1               +136.6
+``d3_settled``         +154.8               +104.6
+``d3_hold``            +154.8               +104.6
+=====================  ===================  ==================
+
+No changed path comes near the block's margins, so no spare buffer is
+needed for hold. The path from ``cfg_write_toggle`` in the ``aclk`` domain
+through the XOR2 is timed as a single-cycle path like every other path
+between the two clocks (section 2.1).
 
 9 Testbench figures
 ===================
@@ -1409,6 +1516,40 @@ Every copy of a translation carries a marker that an operation sets when it
 removes that translation, so the models check the design's stale rules
 against the real effect of each operation.
 
+The pipeline model also takes configuration writes (section 7.4), one per
+run, at the timing of release 1.3. LPID and ENABLE take their new values at
+edge w. ``config_pending`` is 1 in the cycle from w to w+1 and
+``config_flush`` in the cycle from w+1 to w+2, in which ``u_maint``
+broadcasts an invalidation of kind all. At edge w+2 the miss controllers and
+the refill queue mark every request they hold stale, a request that enters
+either at that edge is marked as well, and the ERAT is invalidated, so an
+ERAT fill at that edge is dropped. A configuration write raises no
+``mnt_busy`` and sends no acknowledge. The refill request rule is a
+constant of the model with three values, listed below.
+
+============  ==================================================================
+Rule          Head of the refill queue asks for its bank while
+============  ==================================================================
+RELEASE_1_2   ``head_live && !mnt_busy`` (releases 1.0 to 1.2)
+FLUSH_ONLY    ``head_live && !mnt_busy && !config_flush``
+FIX           ``head_live && !mnt_busy && !config_flush && !config_pending``
+              (release 1.3)
+============  ==================================================================
+
+Two more markers on every copy of a translation give the real effect of a
+write, independently of the design's stale bits. A copy held by a miss
+controller, the refill queue, the walk request register, a walk or the walk
+response register just after the flush edge w+2 is marked restarted, as is
+a refill granted at that edge and any ERAT entry still valid after it. A
+copy held in those places just after edge w is marked old. Two checks
+follow from them. The first is rule 3 of section 7.2 at the timing that
+section 7.4 gives: no restarted translation is installed in the array or
+filled into the ERAT. The second is the stricter reading of section 7.4:
+no refill made with the old values that is still in the refill queue after
+edge w is granted afterwards. The second check applies to refills only,
+because an ERAT fill made with the old values before edge w+2 is removed by
+the flush at w+2.
+
 The models check that no response sampled at or after an acknowledge uses a
 translation that the operation removed, that no such translation is filled
 into the ERAT or installed in the array, that ERAT and array entries stay
@@ -1416,16 +1557,29 @@ unique, that responses on each port and acknowledges keep their order, and
 that every lookup is answered, every operation acknowledged and every walk id
 released.
 
-The table below gives the runs of ``make model`` with four threads.
+The table below gives the runs of ``make model`` with four threads. The three runs that must fail are checked with
+one thread, so that each counterexample is the shortest one and the same in
+every run. Their targets pass only when the verifier reports exactly the
+expected invariant, and they fail on a pass, a time-out, a crash or any
+other error. Times exclude the compilation of the verifier.
 
-==========================  ===========  ======  =========
-Run                         States       Time    Result
-==========================  ===========  ======  =========
-message model, safety       12,060,611   96 s    no error
-message model, liveness     526,665      10 s    no error
-pipeline model              136,523      44 s    no error
-pipeline model, progress    718          1 s     no error
-==========================  ===========  ======  =========
+==================================  ===========  ======  ================================
+Run                                 States       Time    Result
+==================================  ===========  ======  ================================
+``messages``                        12,060,611   86 s    no error
+``messages_liveness``               526,665      9 s     no error
+``pipeline``                        136,523      42 s    no error
+``pipeline_progress``               718          1 s     no error
+``pipeline_config``                 21,961       5 s     no error
+``pipeline_config_ops``             188,435      81 s    no error
+``pipeline_flush_only_restart``     193,704      88 s    no error
+``pipeline_release_1_2_restart``    15,398       6 s     fails the first check, as
+                                                         expected
+``pipeline_release_1_2_old``        12,420       4 s     fails the second check, as
+                                                         expected
+``pipeline_flush_only_old``         12,420       4 s     fails the second check, as
+                                                         expected
+==================================  ===========  ======  ================================
 
 The first runs found four faults in the rules as first written. The first
 three changed the rules of section 7, and the fourth was kept, as its item
@@ -1458,6 +1612,40 @@ says. Each is replayed by a directed test of the testbench's ``races`` or
    presents it 2 cycles after the handshake, so the rule holds with no
    cycle to spare.
 
+``pipeline_config`` keeps two lookups on port 0 and one on port 1 and takes
+no maintenance operation. ``pipeline_config_ops`` takes one lookup on each
+port and one operation of the reduced set. Both use rule FIX and run both
+checks. ``pipeline_flush_only_restart`` is ``pipeline_config_ops`` with rule
+FLUSH_ONLY and the first check alone. The three failing runs are
+``pipeline_config`` with rule RELEASE_1_2 or FLUSH_ONLY and one of the
+checks. Each counterexample is kept as a test case in
+``tests/cases/model``, which ``make -C model cases`` writes from the trace.
+
+The first check fails with release 1.2's rule (Capuchin-MMU design review,
+finding D3). Port 0 misses on page 1, whose walk is answered at edge w, the
+edge at which LPID is written. The response enters the refill queue at
+w+1, live, because the broadcast comes one cycle later. In the cycle from
+w+1 to w+2 ``config_flush`` is 1 and the head asks for its bank, so the
+bank grants it at w+2, the edge at which the queue marks it stale. The
+grant pops the entry before the mark takes effect, and the entry is written
+into way 1 at w+4.
+
+The second check fails with release 1.2's rule and with the flush gate
+alone, in the same trace. The walk of the same miss is answered at edge
+w-1, and its response enters the queue at w, live and made with the old
+LPID. In the cycle from w to w+1 only ``config_pending`` is 1, so both
+rules let the head ask, and the bank grants it at w+1, after LPID has taken
+its new value. The flush gate alone passes the first check, because that
+refill leaves the queue before the broadcast cycle.
+
+Release 1.3 takes the stricter reading. Refills are also held while
+``config_pending`` is 1, so no refill is granted at w+1 or w+2, and the
+flush at w+2 marks every refill still queued, which then leaves the queue
+without a grant. A refill granted at edge w or earlier is written by w+2 at
+the latest. Every translation made with the old values is therefore either
+written into the array no later than the flush edge or dropped. With rule
+FIX both checks pass in ``pipeline_config`` and ``pipeline_config_ops``.
+
 A stream of tlbie_va for other pages cannot starve a lookup: either the
 page-selective stale rule or the four-cycle gap alone bounds it, and the
 progress run shows a bound of 24 cycles with both. Variants with the stale
@@ -1472,5 +1660,17 @@ which the testbench covers instead (an slbmte flushes the whole ERAT for
 them, section 7.1). The message model issues a walk in one step
 and has a one-entry refill queue; it proves liveness only in the run without
 partition writes, because the full space does not finish in five minutes.
-The pipeline model has one partition, no configuration writes and one
-operation of a reduced set per run.
+The pipeline model has one partition and one operation of a reduced set per
+run. Its configuration write is an event at one ``clk`` edge. The AXI
+handshake is left out, and the write may fall on any ``clk`` edge, whereas
+in the design it falls only on the ``clk`` edges that coincide with
+``aclk`` edges. The values of LPID and ENABLE are not modelled, so the
+model does not check which partition an answer or an array hit belongs to,
+real mode or the parity enable. It takes no write at the edge that first
+samples ``rst_n`` low or at the two edges after it, and leaves out the
+start of an ``aclk`` reset, which the design treats as a write. The bound of the Capuchin-MMU
+interface, section 7.2, after which lookup responses reflect the new values
+is not checked, nor are ERAT hits on entries that the flush removes at
+w+2. The space with two lookups on port 0, one operation and one write
+(1,059,931 states) ran once outside ``make model`` in 506 s with no error,
+and is not part of it because it runs past five minutes.

@@ -539,12 +539,12 @@ def percentile(values, fraction):
     return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
 
 
-def report_coverage(components, spares, sizes, prefix, max_distance):
+def report_coverage(components, spares, sizes, prefix, max_distance, used=()):
     cells = []
     for component in components:
         if component.master.startswith(PHYSICAL_PREFIXES):
             continue
-        if component.name.startswith(prefix) and component.master in SPARE_MASTERS:
+        if component.name.startswith(prefix) and component.master in SPARE_MASTERS and component.name not in used:
             continue
         cells.append((component.name, *centre(component, sizes)))
     if not cells:
@@ -599,12 +599,21 @@ def main():
     parser.add_argument("--reach", type=float)
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--max-distance", type=float)
+    parser.add_argument("--used", help="file of spares that a fix has put to use, one name a line")
     arguments = parser.parse_args()
 
     try:
         sizes = read_lef_sizes(arguments.lef)
         components = read_def(arguments.def_path)
         spares, ties = collect_spares(components, sizes, arguments.prefix)
+        used = set()
+        if arguments.used:
+            used = {line.strip() for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+            unknown = used - {spare.name for spare in spares}
+            if unknown or not used:
+                raise FitError(f"{arguments.used} names no spare or unknown ones: {' '.join(sorted(unknown))}")
+            spares = [spare for spare in spares if spare.name not in used]
+            print(f"Spares put to use and left out: {' '.join(sorted(used))}")
         counts = Counter(spare.kind for spare in spares)
         clusters = {spare.cluster for spare in spares}
         print(f"Spares in {arguments.def_path}: {len(spares)} cells in {len(clusters)} clusters, "
@@ -613,7 +622,7 @@ def main():
 
         if arguments.coverage:
             sys.exit(0 if report_coverage(components, spares, sizes, arguments.prefix,
-                                          arguments.max_distance) else 1)
+                                          arguments.max_distance, used) else 1)
 
         if not arguments.map_path:
             raise FitError("--map is required to fit cases")

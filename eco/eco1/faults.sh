@@ -9,7 +9,7 @@
 
 set -eu
 
-rtl=build/eco1/rtl
+rtl=${FAULT_RTL:-build/eco1/rtl}
 
 case "$1" in
     written_without_reset)
