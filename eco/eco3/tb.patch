@@ -72,7 +72,6 @@ diff -ru a/tb/capuchin_mmu_tb.sv b/tb/capuchin_mmu_tb.sv
 +    response = grant - 2;
 +    release_walk(walk, response);
 +
-+    // The reset's registers take their values at aclk edge j+2, four clk edges after j
 +    if (kind == CONFIG_BY_OPERATION) begin
 +      unused       = plan[0];
 +      unused.valid = 1'b0;
@@ -83,6 +82,7 @@ diff -ru a/tb/capuchin_mmu_tb.sv b/tb/capuchin_mmu_tb.sv
 +        fail($sformatf("%s: operation accepted at %0d, planned at %0d", label, operation.accepted, landing));
 +    end
 +    else if (kind == CONFIG_BY_AXI_RESET) begin
++      // The registers take their reset values at aclk edge j+2, four clk edges after j
 +      reset_edge = landing - 4;
 +      wait_until(reset_edge - 1);
 +      axi_reset_request = 2;
@@ -112,7 +112,7 @@ diff -ru a/tb/capuchin_mmu_tb.sv b/tb/capuchin_mmu_tb.sv
 +    end
 +    expect_delivery(walk, response, label);
 +
-+    // Grant ahead the landing, grant held by the write, or response dropped
++    // Expected refill outcome
 +    ahead = grant <= landing;
 +    held  = grant == landing + 1 || (grant == landing + 2 && kind != CONFIG_BY_OPERATION);
 +    if (kind == CONFIG_WITH_CORE_RESET) begin
@@ -142,7 +142,7 @@ diff -ru a/tb/capuchin_mmu_tb.sv b/tb/capuchin_mmu_tb.sv
 +        void'(array.install(key));
 +    end
 +
-+    // A held refill leaves ARM set, which would corrupt the next lookup's refill
++    // Disarm after a held refill, because the lookup below would take the injection
 +    if (armed && !injected)
 +      axi_write(REG_INJECT, 32'd0);
 +    expect_entry(1 - port, page, key, !written ? ENTRY_ABSENT : injected ? ENTRY_BAD : ENTRY_CLEAN, label);
