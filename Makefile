@@ -889,7 +889,7 @@ METAL_LEFS     := --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLA
 
 .PHONY: fix-layout fix-diff fix-views fix-diff-defect fix-rules-defect check-release-1.2-def check-release-1.2-def-defect fix-rules
 .PHONY: check-fix-abstract fix-scan-shift fix-reset-check fix-check-placed fix-check-floorplan fix-check-views
-.PHONY: fix-coverage fix-reach fix-checks
+.PHONY: fix-coverage fix-reach fix-checks fix-view-changes fix-masks fix-masks-defect
 
 $(FIX_PLAN)/plan.json: $(SPARE_FINAL).def $(FIX_DIR)/gates.txt scripts/metal_eco.py
 	mkdir -p $(dir $@)
@@ -897,7 +897,7 @@ $(FIX_PLAN)/plan.json: $(SPARE_FINAL).def $(FIX_DIR)/gates.txt scripts/metal_eco
 	    --layers $(FIX_MASKS) --out $(dir $@) > $(dir $@)plan.log 2>&1 || (tail -20 $(dir $@)plan.log; false)
 	cat $(dir $@)plan.log
 
-$(FIX_PLAN)/cut.def $(FIX_PLAN)/scratch.def $(FIX_PLAN)/changed.txt: $(FIX_PLAN)/plan.json ;
+$(FIX_PLAN)/cut.def $(FIX_PLAN)/scratch.def $(FIX_PLAN)/changed.txt $(FIX_PLAN)/spares.txt $(FIX_PLAN)/instances.txt: $(FIX_PLAN)/plan.json ;
 
 $(FIX_PLAN)/routed.def: $(FIX_PLAN)/scratch.def flow/metal_route.tcl $(SETTINGS) $(LAYOUT_HOOK)
 	THREADS=$(THREADS) STAGE_DIR=$(dir $@) SCRATCH_DEF=$< FIX_LAYERS=$(FIX_ROUTING) LAYOUT_HOOK=$(LAYOUT_HOOK) \
@@ -1000,6 +1000,27 @@ fix-check-floorplan: $(FIX_FINAL).def
 fix-check-views:
 	$(MAKE) check-views $(FIX_OVERRIDES) SLACK_DIR=$(FIX_VIEWS)/slack
 
+# The masks that differ between the GDS of releases 1.2 and 1.3, which
+# must be the planned ones; the defect judges the same table against a
+# plan of V1 and M2 alone
+KLAYOUT_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+fix-masks: $(SPARE_GDS) $(FIX_GDS) scripts/gds_xor.py
+	$(PYTHON) scripts/gds_xor.py --technology $(KLAYOUT_TECHNOLOGY) --before $(SPARE_GDS) --after $(FIX_GDS) \
+	    --out $(FIX_BUILD)/masks.txt --allowed $(FIX_MASKS)
+
+fix-masks-defect: $(FIX_BUILD)/masks.txt
+	! $(PYTHON) scripts/gds_xor.py --technology $(KLAYOUT_TECHNOLOGY) --table $< --allowed V1,M2 \
+	    > $(FIX_BUILD)/defect/masks.log 2>&1
+	grep '^FAIL   layers outside M2,V1 differ: V2, M3' $(FIX_BUILD)/defect/masks.log
+	@echo "fix-masks: V2 and M3 were found outside a plan of V1 and M2"
+
+# What each view of release 1.3 changed against release 1.2's, by content
+fix-view-changes: $(FIX_PLAN)/changed.txt
+	$(PYTHON) scripts/compare_views.py --old $(SPARE_VIEWS) --new $(FIX_VIEWS) --design $(DESIGN) \
+	    --allow "$$(cat $(FIX_PLAN)/changed.txt $(FIX_PLAN)/instances.txt | tr '\n' ',')" \
+	    | tee $(FIX_BUILD)/view_changes.txt
+
 # The spares that remain still cover every logic cell within the reach
 fix-coverage: $(FIX_FINAL).def scripts/spare_fit.py
 	$(SPARE_FIT) --def $(FIX_FINAL).def --coverage --max-distance $(SPARE_REACH) --used $(FIX_PLAN)/spares.txt
@@ -1012,8 +1033,8 @@ fix-reach: scripts/spare_reach.tcl
 	$(MAKE) --no-print-directory spare-reach SPARE_MARGIN_PS=$(FIX_MARGIN_PS) SPARE_BUILD=$(FIX_BUILD)
 
 # The project's own checks on release 1.3
-FIX_OWN_CHECKS := check-release-1.2-def fix-diff fix-rules fix-scan-shift fix-reset-check fix-check-placed \
-                  fix-check-floorplan check-fix-abstract fix-check-views fix-coverage fix-reach
+FIX_OWN_CHECKS := check-release-1.2-def fix-diff fix-masks fix-rules fix-scan-shift fix-reset-check fix-check-placed \
+                  fix-check-floorplan check-fix-abstract fix-check-views fix-view-changes fix-coverage fix-reach
 
 fix-checks:
 	@failed=""; for check in $(FIX_OWN_CHECKS); do \

@@ -449,13 +449,18 @@ def net_name(design, net):
 # Plan
 # ------------------------------------------------------------------
 
-def read_gates(path):
+def read_gates(path, expected):
     gates = collections.OrderedDict()
     for number, line in enumerate(open(path), 1):
         line = line.split('#')[0].strip()
         if not line:
             continue
         words = line.split()
+        if words[0] == 'expect':
+            if len(words) != 3:
+                fail(f'{path}:{number}: expected "expect gate spare", got "{line}"')
+            expected[words[1]] = words[2]
+            continue
         if len(words) != 5:
             fail(f'{path}:{number}: expected "gate kind pin how source", got "{line}"')
         gate, kind, pin, how, source = words
@@ -478,7 +483,8 @@ def plan(args):
     library = Library(args.lef)
     design = Design(args.def_file, library)
     planned = set(args.layers.split(','))
-    gates = read_gates(args.gates)
+    expected = {}
+    gates = read_gates(args.gates, expected)
     report = []
 
     pin_net = {}
@@ -521,6 +527,8 @@ def plan(args):
             _, x, y, _ = design.components[name]
             return sum(abs(x - px) + abs(y - py) for px, py in points) if points else 0
         spare = min(candidates, key=lambda name: (cost(name), name))
+        if gate in expected and expected[gate] != spare:
+            fail(f'gate {gate} takes {spare}, not {expected[gate]} as the plan says')
         taken.add(spare)
         chosen[gate] = spare
         report.append(f'spare {gate}: {spare} {design.components[spare][0]}')
@@ -605,6 +613,9 @@ def plan(args):
                'spares': chosen, 'layers': sorted(planned)}, open(f'{args.out}/plan.json', 'w'), indent=1)
     with open(f'{args.out}/spares.txt', 'w') as out:
         out.write('\n'.join(chosen[gate] for gate in gates) + '\n')
+    with open(f'{args.out}/instances.txt', 'w') as out:
+        moved = [moved.rpartition('/')[0] for entry in gates.values() for moved in entry['moves']]
+        out.write('\n'.join([chosen[gate] for gate in gates] + moved) + '\n')
     with open(f'{args.out}/changed.txt', 'w') as out:
         out.write('\n'.join(sorted(touched) + list(new_nets)) + '\n')
     with open(f'{args.out}/plan.txt', 'w') as out:

@@ -16,3 +16,8 @@ hold       nand3   A    gate        busy
 hold       nand3   B    net         u_maint.config_flush$_SDFF_PP0_/QN
 hold       nand3   C    gate        settled
 hold       nand3   Y    moves       u_walker._3539_/C
+
+# The spares that the stage must pick, as the plan names them
+expect   busy       spare_c51_inv_1
+expect   settled    spare_c51_xor2_0
+expect   hold       spare_c51_nand3_0
