@@ -715,9 +715,6 @@ $(SPARE_GDS): $(SPARE_FINAL).def flow/gds.py
 # is the README's, committed
 $(SPARE_FINAL).png: export HIGHLIGHT := $(SPARE_PREFIX)*
 
-doc/layout.png: $(SPARE_FINAL).png
-	$(SCALE_PICTURE) $< $@
-
 # Delay that a spare and its two wires add at each distance, against the
 # setup slack of release 1.2 at SS in sign-off (+109.5 ps), and the
 # same with a reach beyond what that slack allows
@@ -931,7 +928,14 @@ $(FIX_LAYOUT)/%.figures: $(FIX_FINAL).odb flow/report.tcl constraints/%.sdc
 $(FIX_GDS): $(FIX_FINAL).def flow/gds.py
 	$(call stream,$(FIX_FINAL).def,$@)
 
-fix-layout: $(FIX_FINAL).odb $(FIX_GDS) $(FIX_LAYOUT)/func.figures $(FIX_LAYOUT)/shift.figures
+# The picture of release 1.3 shows the spares, and a small copy of it is
+# the README's, committed
+$(FIX_FINAL).png: export HIGHLIGHT := $(SPARE_PREFIX)*
+
+doc/layout.png: $(FIX_FINAL).png
+	$(SCALE_PICTURE) $< $@
+
+fix-layout: $(FIX_FINAL).odb $(FIX_GDS) $(FIX_LAYOUT)/func.figures $(FIX_LAYOUT)/shift.figures $(FIX_FINAL).png
 	cat $(FIX_LAYOUT)/func.figures $(FIX_LAYOUT)/shift.figures
 	$(MAKE) fix-diff
 
