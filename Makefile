@@ -884,7 +884,7 @@ METAL_ECO      := $(PYTHON) scripts/metal_eco.py
 METAL_LEFS     := --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: fix-layout fix-diff fix-views fix-diff-defect fix-rules-defect check-release-1.2-def check-release-1.2-def-defect fix-rules
+.PHONY: fix-layout fix-diff fix-views fix-diff-defect fix-rules-defect fix-bench-defect check-release-1.2-def check-release-1.2-def-defect fix-rules
 .PHONY: check-fix-abstract fix-scan-shift fix-reset-check fix-check-placed fix-check-floorplan fix-check-views
 .PHONY: fix-coverage fix-reach fix-checks fix-view-changes fix-masks fix-masks-defect
 
@@ -972,6 +972,19 @@ fix-rules:
 	patch -p1 -R --dry-run --fuzz=0 -s < $(FIX_DIR)/rules.patch
 	@echo "fix-rules: the specification and interface hold $(FIX_DIR)/rules.patch"
 
+# Release 1.3's testbench on release 1.2's RTL, which has neither the
+# hold nor the assertions, must fail at the ports in the D3 case
+fix-bench-defect: $(FIX_DESIGN) $(ECO_DESIGN)
+	rm -rf $(FIX_BUILD)/defect/release_1.2 && mkdir -p $(FIX_BUILD)/defect/release_1.2
+	sed 's#"$(FIX_BUILD)/rtl/#"$(ECO_BUILD)/rtl/#g' $(FIX_DESIGN) > $(FIX_BUILD)/defect/release_1.2/design.json
+	sed 's#^design  = .*#design  = "$(FIX_BUILD)/defect/release_1.2/design.json"#' signoff/$(DESIGN)_$(FIX).toml \
+	    > $(FIX_BUILD)/defect/release_1.2/$(DESIGN)_release_1.2.toml
+	! $(SIGNOFF) run $(FIX_BUILD)/defect/release_1.2/$(DESIGN)_release_1.2.toml --only bench \
+	    --out $(FIX_BUILD)/defect/release_1.2/signoff > $(FIX_BUILD)/defect/release_1.2/bench.log 2>&1
+	grep 'FAIL  bench' $(FIX_BUILD)/defect/release_1.2/bench.log
+	grep -h 'lookup of a page that the array cannot hold made 0 walks' $(FIX_BUILD)/defect/release_1.2/signoff/bench/*.log | head -1
+	@echo "fix-bench: release 1.2's RTL fails the D3 case"
+
 # Documents without the hold of section 7.4 must fail
 fix-rules-defect:
 	rm -rf $(FIX_BUILD)/defect/rules && mkdir -p $(FIX_BUILD)/defect/rules
@@ -1037,7 +1050,7 @@ fix-reach: scripts/spare_reach.tcl
 	$(MAKE) --no-print-directory spare-reach SPARE_MARGIN_PS=$(FIX_MARGIN_PS) SPARE_BUILD=$(FIX_BUILD)
 
 # The project's own checks on release 1.3
-FIX_OWN_CHECKS := check-release-1.2-def fix-diff fix-masks fix-rules fix-scan-shift fix-reset-check fix-check-placed \
+FIX_OWN_CHECKS := check-release-1.2-def fix-diff fix-masks fix-rules fix-bench-defect fix-scan-shift fix-reset-check fix-check-placed \
                   fix-check-floorplan check-fix-abstract fix-check-views fix-view-changes fix-coverage fix-reach
 
 fix-checks:

@@ -22,7 +22,10 @@ fault of release 1.0 that release 1.1 fixes, and D2 to D4 came from a
 review of release 1.1's change, which worked its cases through the patched
 RTL edge by edge. E1 to E4 came from a review of release 1.2's spare cell
 plan, which timed the reach again and worked the tie-off, the clocking of
-a spare register and the fix of D3 through the routed database. The fixes
+a spare register and the fix of D3 through the routed database. F1 to F11
+came from a review of release 1.3's plan of the metal fix of D3, given
+with the requirements and the specification alone, which worked the
+logic, the connections, the masks and the timing of the change. The fixes
 below are part of the Capuchin-MMU specification, and the numbers in
 parentheses are its sections, or sections of the Capuchin-MMU interface or
 integration notes where marked.
@@ -217,13 +220,15 @@ and passed every own check.
 |     | good entry, so the lookup that the   |          |                                      |                         |                          |
 |     | interface named finds no error.      |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| D3  | A configuration write while a refill | Low      | None yet. Entries carry their LPID,  | none                    | open, listed in the      |
-|     | waits at the head of the walker's    |          | so no lookup answer is wrong, and    |                         | release note             |
-|     | queue. The flush marks the refill    |          | the injection rules allow the refill |                         |                          |
-|     | stale at the edge at which the bank  |          | to take the injection or not. Found  |                         |                          |
-|     | may still grant it, so a stale       |          | in release 1.1's review, present in  |                         |                          |
-|     | refill can be installed, against     |          | 1.0.                                 |                         |                          |
-|     | rule 3 of 7.2.                       |          |                                      |                         |                          |
+| D3  | A configuration write while a refill | Low      | Fixed in release 1.3 in the metal    | make model (release     | fixed in release 1.3,    |
+|     | waits at the head of the walker's    |          | and via layers. The refill request   | 1.2's rule fails, 1.3's | passed in run 29         |
+|     | queue. The flush marks the refill    |          | is held while a write is pending and | passes); the D3 case of |                          |
+|     | stale at the edge at which the bank  |          | while its flush is set (7.4, 8.13).  | +test=races; 13 planted |                          |
+|     | may still grant it, so a stale       |          | Found in release 1.1's review,       | faults; run 29          |                          |
+|     | refill can be installed, against     |          | present in 1.0 to 1.2.               |                         |                          |
+|     | rule 3 of 7.2. A refill made with    |          |                                      |                         |                          |
+|     | the old values can also be granted   |          |                                      |                         |                          |
+|     | one edge after the write.            |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | D4  | Wording of release 1.1's rules. A    | Low      | Documents corrected (interface 5.4   | interface and           | fixed in the documents   |
 |     | walker entry with the injected       |          | and 7.2, specification 3.4).         | specification           |                          |
@@ -265,6 +270,61 @@ and passed every own check.
 |     | stands 5.1 µm from its cluster's     |          |                                      |                         |                          |
 |     | centre, where the notes said about 3 |          |                                      |                         |                          |
 |     | µm.                                  |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F1  | Plan of release 1.3 without its RTL  | High     | The RTL patch (eco/eco3/rtl.patch)   | equiv and rtl of the    | fixed, passed in run 29  |
+|     | change. The netlist can only be      |          | exports config_flush and             | release 1.3 sign-off,   |                          |
+|     | proved against RTL that holds the    |          | config_pending to u_walker and adds  | run 29                  |                          |
+|     | hold, and the documents describe     |          | two walker assertions. The           |                         |                          |
+|     | logic that the released RTL lacks.   |          | sign-off's equiv check proves the    |                         |                          |
+|     |                                      |          | fix's netlist against the patched    |                         |                          |
+|     |                                      |          | RTL synthesized (7.4, 8.13).         |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F2  | The sizing case cited a model result | High     | The pipeline model takes             | make model: release     | fixed                    |
+|     | that the pipeline model, without     |          | configuration writes at the flush    | 1.2's rule fails both   |                          |
+|     | configuration writes, could not      |          | timing, with a restart check and an  | checks, the flush gate  |                          |
+|     | give.                                |          | old-value check (section 10).        | alone the second, the   |                          |
+|     |                                      |          |                                      | fix passes              |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F3  | How the start of an aclk reset       | Medium   | None needed. cfg_write_toggle flips  | the D3 case of          | fixed in the documents,  |
+|     | reaches the hold. A toggle that      |          | at the edge at which the reset loads | +test=races with        | passed in run 29         |
+|     | resets would flip only every other   |          | LPID and ENABLE, and only the        | aresetn alone           |                          |
+|     | reset.                               |          | power-on reset clears it (8.13.1).   |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F4  | The polarities of the gate list (QN  | Medium   | The netlist is proved equal to the   | equiv of the release    | fixed, passed in run 29  |
+|     | outputs, the toggle at cfg_seen's D) |          | patched RTL register by register,    | 1.3 sign-off, run 29    |                          |
+|     | rest on facts the plan did not show. |          | which settles the polarities. The    |                         |                          |
+|     |                                      |          | other loads of mnt_busy keep their   |                         |                          |
+|     |                                      |          | net.                                 |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F5  | Refills granted at w or before still | Medium   | 7.4 now says that every old-value    | the D3 case's rst_n     | fixed in the documents,  |
+|     | install old-value entries, and a     |          | translation is installed by the      | trials; model, section  | passed in run 29         |
+|     | write during an rst_n reset gets no  |          | flush edge or dropped. The reset     | 10                      |                          |
+|     | flush.                               |          | case is covered by the reset of the  |                         |                          |
+|     |                                      |          | queue and the misses (8.13.1).       |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F6  | The stage's +100.5 ps against        | Low      | 8.13.2 names both timers. The reach  | make fix-reach on       | fixed in the documents   |
+|     | sign-off's +109.5 ps was not         |          | rests on sign-off's figure.          | release 1.3's sign-off  |                          |
+|     | explained.                           |          |                                      | figure                  |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F7  | The timing table gave one mode and   | Low      | The stage times functional and shift | slack of the release    | fixed, passed in run 29  |
+|     | no derates.                          |          | paths together, and sign-off times   | 1.3 sign-off, run 29    |                          |
+|     |                                      |          | both modes at both corners with      |                         |                          |
+|     |                                      |          | derates.                             |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F8  | The break table was written by hand, | Low      | The stage prints every cut. The c51  | make fix-diff, make     | fixed, passed in run 29  |
+|     | and tie wire could be left on a      |          | tie nets lie on M2 and M3 alone      | fix-masks, lvs and      |                          |
+|     | frozen layer.                        |          | (8.13).                              | frozen of the sign-off  |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F9  | Antennas of the new inputs on long   | Low      | The stage checks antennas and finds  | the stage's check       | fixed                    |
+|     | joins.                               |          | none. The kit has no antenna rules   |                         |                          |
+|     |                                      |          | for sign-off.                        |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F10 | Held nets and base layers not        | Low      | 8.13.1 says which nets are held and  | frozen (base_layers,    | fixed in the documents   |
+|     | defined.                             |          | what the base layers are.            | layers), run 29         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| F11 | The stage's spare pick could differ  | Low      | The gate list names the expected     | make fix-layout         | fixed                    |
+|     | from the plan.                       |          | spares, and the stage fails on       |                         |                          |
+|     |                                      |          | another pick.                        |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

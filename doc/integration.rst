@@ -705,7 +705,48 @@ c39, c66, c40, c65, c38, c17, c60                     49.1, 49.0, 48.0, 47.6, 46
 c34, c63, c13                                         39.1, 36.5, 34.4
 ====================================================  =========================
 
-13 Not checked
+13 Release 1.3
+==============
+
+Release 1.3 fixes review finding D3 on release 1.2's routed database in
+the V1, M2, V2 and M3 masks alone (Capuchin-MMU releases, section 7, and
+specification, section 8.13). Every base layer, M1 and every layer from V3
+up keep their shapes, so the chip's masks change only in those four. Its
+outline, pins, pin order, M7 bands and obstructions are those of release
+1.2, and ``make check-fix-abstract`` finds the pins and obstructions of
+its abstract equal to release 1.0's. ``make fix-views`` writes the views
+of section 10 into ``build/eco3/views``, and ``make fix-check-views`` runs
+the checks of section 10 on them. The figures that the chip sees change as
+listed below, from release runs 24 and 29.
+
+===============================  ===================  ===================
+Figure                           Release 1.2, run 24  Release 1.3, run 29
+===============================  ===================  ===================
+Worst setup slack, ``func``, SS  +109.5 ps            +109.5 ps
+Worst hold slack, FF             +7.6 ps              +7.6 ps
+Port skew, ``clk``, SS           17.58 ps             17.58 ps
+Power at TT (estimate)           114.810 mW           114.810 mW
+Scan chains                      unchanged            unchanged
+Timing models against the block  within 0.96 ps       within 0.96 ps
+===============================  ===================  ===================
+
+``make fix-view-changes`` compares each view with release 1.2's by
+content. The netlist differs in four instances, the three spares now on
+the new nets ``d3_busy``, ``d3_settled`` and ``d3_hold`` and
+``u_walker._3539_`` with pin C moved. The SPEF has the three new nets,
+the nine changed nets with their new capacitance and 291 other nets
+whose coupling to the new wires moves their capacitance by 0.16 fF at
+most. The GDS differs in V1, M2, V2 and M3 alone. The abstract has the
+same pins and obstructions and the SDC is the same. The Liberty models
+keep every arc, and their values move by 0.24 ps or less, except the
+clock-to-output of ``ls1_req_ready`` at the typical and fast corners,
+which moves by up to 2.3 ps because its path reads ``mnt_busy``, whose
+net now drives 14 µm more wire and the fix's inverter. The spares
+``spare_c51_inv_1``, ``spare_c51_xor2_0`` and ``spare_c51_nand3_0`` are
+used, and cluster c51 keeps its other 21 spares. Every logic cell still
+has a spare of each kind within 33.5 µm (``make fix-coverage``).
+
+14 Not checked
 ==============
 
 The items below were not checked in the release.

@@ -354,3 +354,100 @@ below are added.
 * The fix of D3 is sized and placed but not made. Its gates were tried on
   copies outside the repository only, so D3 stays open in this release.
 
+
+7 Release 1.3
+=============
+
+7.1 Change
+----------
+
+Release 1.3 fixes design review finding D3
+on release 1.2's routed database, in the metal and via layers alone. A
+configuration write marked a queued refill stale at the edge at which the
+bank could still grant it, so a stale refill could be installed. Release
+1.3 holds the refill request from the edge at which a write lands until
+its flush has marked the queue, two ``clk`` cycles (Capuchin-MMU
+specification, sections 7.4 and 8.13). Three spares of cluster
+``spare_c51`` make the fix, an ``INVx1``, an ``XOR2x1`` and a
+``NAND3x1``, and ``u_walker._3539_`` pin C moves to their output. No cell
+is added, removed, moved or resized, fill included.
+
+The masks that change are listed below. The GDS of release 1.3 differs
+from release 1.2's in these four layers and no other (``make
+fix-masks``).
+
+=======  ===============================================  ======================
+Mask     Change                                           Difference in the GDS
+=======  ===============================================  ======================
+V1       new vias on the spares' and the OR3's pins,      0.0036 µm², 11 shapes
+         tie and ``net5044`` vias on freed pins removed
+M2       new wire, freed tie and stub wire removed        0.427 µm², 29 shapes
+V2       new vias, freed tie and stub vias removed        0.0146 µm², 45 shapes
+M3       new wire, freed tie wire removed                 0.758 µm², 22 shapes
+=======  ===============================================  ======================
+
+The change comes as patches in ``eco/eco3``, applied on top of release
+1.1's to a copy of the released sources: ``rtl.patch`` (the hold in the
+walker, ``config_flush`` and ``config_pending`` out of ``u_maint``, and two
+walker assertions), ``tb.patch`` (the directed case of the ``races`` run),
+``rules.patch`` (the rules of specification 3.4, 7.2 and 7.4 and of the
+interface, section 7.2, which the documents carry) and ``gates.txt``, the
+gate list that the stage reads. Releases 1.0, 1.1 and 1.2 are unchanged,
+and a clean build still gives their routed DEFs, which ``make
+check-release-def``, ``make check-release-1.1-def`` and ``make
+check-release-1.2-def`` compare with the digests of runs 16, 20 and 24.
+The stage's record is ``runs/11-release-1.3.rst``.
+
+=================================  ==========================================
+Figure                             Release 1.3, run 29
+=================================  ==========================================
+Cells added, removed, resized,     0, 0, 0, 0 (goals 0)
+moved
+Nets rerouted                      9 (at most 12), 3 of them new
+Released nets moved aside          0
+Wire added                         65.7 µm on M2 and M3
+=================================  ==========================================
+
+7.2 Sign-off
+------------
+
+Run 28 signed off release 1.3 in the working folder and recorded its
+figures. The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone, is run 29.
+
+7.3 Targets
+-----------
+
+The figures of release 1.3 are those of release 1.2 in section 6.3, with
+the rows below.
+
+========================  ==========================  =========================  =============================
+Target                    Limit                       Release 1.2, run 24        Release 1.3, run 29
+========================  ==========================  =========================  =============================
+Core clock at SS          900 MHz                     setup slack +109.5 ps      setup slack +109.5 ps
+Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +7.6 ps
+Spare reach               33.5 µm                     33.34 µm at worst          33.34 µm at worst, 3 spares
+                                                                                 used
+Cells changed             0 (goals)                   not applicable             0
+Nets rerouted             at most 12                  not applicable             9
+Masks changed             V1, M2, V2, M3 (plan)       not applicable             V1, M2, V2, M3
+========================  ==========================  =========================  =============================
+
+7.4 Known limits
+----------------
+
+The limits of sections 4, 5.4 and 6.4 hold for release 1.3, except that
+D3 is fixed, and the items below are added.
+
+* A refill granted at the edge at which a write lands, or before, still
+  installs a translation made with the old values, by the flush edge. It
+  carries the old LPID, so no lookup of the new partition hits it.
+* The assertion that no refill is granted in the cycle after a write reads
+  ``config_pending`` from ``u_maint``, so a fault in that signal's own
+  logic would go unseen by it.
+* Cluster ``spare_c51`` has no XOR2 left. Logic near it finds one within
+  32.1 µm in the neighbouring clusters.
+* The hand-off Liberty models move by up to 2.3 ps on ``ls1_req_ready``,
+  whose path reads ``mnt_busy``, which now drives 14 µm more wire, and by
+  0.24 ps or less elsewhere (``make fix-view-changes``).
+

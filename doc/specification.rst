@@ -1446,20 +1446,51 @@ at the M3 landing that the old branch to pin C leaves. The router keeps
 every new V1 via inside the pin shape that it lands on, so that its pad
 adds nothing to M1.
 
-The new connections are routed with every net within 20 µm of the fix held
-as fixed wiring, so that no released wire moves, and the stage lists every
-net whose wiring differs from release 1.2 with its added and removed
-length and its layers. The sign-off configuration freezes M1, M4 to M9 and
-V3 to V9, and the base layers.
+The new connections are routed in a scratch copy of the layout, in which
+every net with wire within 20 µm of the fix stands as fixed wiring and all
+others are left out, and only the new wires are copied back. No released
+wire can therefore move. The stage lists every net whose wiring differs
+from release 1.2 with its added and removed length and its layers, and
+fails on a change outside V1, M2, V2 and M3 or on any cell added, removed,
+moved or resized. The sign-off configuration freezes M1, M4 to M9 and V3
+to V9, and the base layers, which are every cell in its place with its
+own layout, fill included, up to V0.
+
+Each stub that a break leaves is cut back only on V1 to M3. The freed
+wires of ``spare_c51_low_0`` and ``spare_c51_high`` lay on M2 and M3
+alone, so no piece of them is left on a frozen layer, and the M3 landing
+of ``net5044``'s M4 branch now ends in the inverter's input. The stage's
+own antenna check finds no violation, and the kit has no antenna rules for
+sign-off.
+
+The start of an ``aclk`` reset takes the same path as a write. ``u_axi``
+flips ``cfg_write_toggle`` at the edge at which the reset loads LPID and
+ENABLE, and only the power-on reset clears the toggle, so every such start
+raises ``config_pending`` and then ``config_flush``. A write that lands
+while ``rst_n`` alone holds the core domain in reset gets no flush, since
+``config_flush`` resets, but the reset clears the refill queue and the miss
+controllers, and a walk response that no miss waits for is dropped
+(Capuchin-MMU interface, section 7.2), so no refill made with the old
+values is left to install.
+
+A refill granted at edge w or before still installs a translation made
+with the old values, by edge w+2. It carries the old LPID, which no probe
+of the new partition matches, and a change of ENABLE acts on probes, not
+on the entries, so the entry is as good as one installed before the
+write.
 
 8.13.2 Timing
 ~~~~~~~~~~~~~
 
 The fix adds two gates to the refill request's path and loads four
 released nets with one input each and 6 to 14 µm of wire. The stage times
-every path through a pin of a changed net at both corners, on its own
+every path through a pin of a changed net at both corners, with the
+functional and shift paths of the layout's constraints, on its own
 extraction. The worst of them are listed below against the block's worst
-slack in the same timer (+100.5 ps setup at SS, +7.6 ps hold at FF).
+slack in the same timer, +100.5 ps setup at SS and +7.6 ps hold at FF for
+release 1.2 as for release 1.3. Sign-off reads release 1.2 at +109.5 ps
+with its own extraction and derates, and the reach of section 8.12.1
+rests on that figure.
 
 =====================  ===================  ==================
 Net                    Setup at SS (ps)     Hold at FF (ps)

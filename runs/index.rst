@@ -41,6 +41,10 @@ last column.
 22  ECO sign-off        b2f4e28      +109.5     0        +7.6       0         0        10,238       ``10-release-1.2.rst``
 23  ECO sign-off        fcc0a77      +109.5     0        +7.6       0         0        10,238       ``10-release-1.2.rst``
 24  release, all three  be056d0      +109.5⁶    0        +7.6⁶      0         0        10,238⁶      ``10-release-1.2.rst``
+25  ECO sign-off        8d16ef7¹     +109.5     0        +7.6       0         —⁷       10,238       ``11-release-1.3.rst``
+26  ECO sign-off        8d16ef7¹     +109.5     0        +7.6       0         0        10,238       ``11-release-1.3.rst``
+27  ECO sign-off        f3e4d02      —          —        —          —         —        —            ``11-release-1.3.rst``
+28  ECO sign-off        f3e4d02      +109.5     0        +7.6       0         0        10,238       ``11-release-1.3.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -49,7 +53,8 @@ final form. ² Macro pins without an access point, before routing started.
 routing, IR and DRC measured no timing. ⁴ Release 1.0's figures; the ECO
 sign-off of the same run failed ``equiv`` and was stopped. ⁵ Release 1.1's
 figures; release 1.0's equal those of run 18. ⁶ Release 1.2's figures;
-those of releases 1.0 and 1.1 equal those of runs 18 and 20.
+those of releases 1.0 and 1.1 equal those of runs 18 and 20. ⁷ Stopped by
+a full disk.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -66,7 +71,12 @@ made release 1.2, spare cells on release 1.1's routed database, in the
 working folder: run 21 stopped on a netlist that the sign-off could not
 read, run 22 passed every check but ``record``, and run 23 recorded the
 figures. Run 24 signed off all three releases from a clean clone of
-commit be056d0.
+commit be056d0. Runs 25 to 28 made release 1.3, the metal fix of review
+finding D3 on release 1.2's routed database, in the working folder: run
+25 failed ``frozen`` on exceptions that matched no change and was stopped
+by a full disk in ``drc``, run 26 passed every check but ``record``, run
+27 was killed for want of memory beside a CI run, and run 28 recorded the
+figures.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

@@ -59,3 +59,23 @@ capuchin_mmu_eco2,setup_slack_ns,0.109543
 capuchin_mmu_eco2,synth_cells,49930
 capuchin_mmu_eco2,timed_endpoints,74167
 capuchin_mmu_eco2,wire_length_um,813901
+capuchin_mmu_eco3,bench_bank0_miss_latency,7
+capuchin_mmu_eco3,bench_bank1_miss_latency,7
+capuchin_mmu_eco3,bench_bank2_miss_latency,7
+capuchin_mmu_eco3,bench_bank3_miss_latency,7
+capuchin_mmu_eco3,bench_cycles,34533
+capuchin_mmu_eco3,bench_erat_hit_latency,3
+capuchin_mmu_eco3,bench_lookups_per_kcycle,2000
+capuchin_mmu_eco3,bench_lpid_sweep_cycles,260
+capuchin_mmu_eco3,cell_area_um2,10238.3
+capuchin_mmu_eco3,core_area_um2,59357.9
+capuchin_mmu_eco3,die_area_um2,61524.9
+capuchin_mmu_eco3,excepted_endpoints,0
+capuchin_mmu_eco3,exceptions,1
+capuchin_mmu_eco3,hold_slack_ns,0.007626
+capuchin_mmu_eco3,period_ns,1.111
+capuchin_mmu_eco3,power_mw,114.81
+capuchin_mmu_eco3,setup_slack_ns,0.109543
+capuchin_mmu_eco3,synth_cells,50482
+capuchin_mmu_eco3,timed_endpoints,74167
+capuchin_mmu_eco3,wire_length_um,813963
