@@ -361,7 +361,7 @@ below are added.
 7.1 Change
 ----------
 
-Release 1.3 fixes design review finding D3
+Release 1.3 is commit e8b8d79. It fixes design review finding D3
 on release 1.2's routed database, in the metal and via layers alone. A
 configuration write marked a queued refill stale at the edge at which the
 bank could still grant it, so a stale refill could be installed. Release
@@ -411,9 +411,35 @@ Wire added                         65.7 µm on M2 and M3
 7.2 Sign-off
 ------------
 
-Run 28 signed off release 1.3 in the working folder and recorded its
-figures. The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone, is run 29.
+Run 29, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit e8b8d79, rebuilt releases 1.0, 1.1 and 1.2 to GDS and their views,
+whose routed DEFs equal the digests of runs 16, 20 and 24, made the fix,
+built the views of release 1.3, and ran the sign-off command on the four
+configurations with the release bars.
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
+
+The figures of release 1.3 equal those that run 28 recorded in
+``runs/signoff.csv``, and its routed DEF equals run 28's. The project's
+own checks of the four releases followed and passed. For release 1.3
+these are the digest of release 1.2's routed DEF, the cell and net
+difference to release 1.2, the GDS layers that differ, the rules that the
+documents carry, the D3 case failing on release 1.2's RTL, the scan shift
+simulation through release 1.1's chains, the four-state reset check, the
+placement, floorplan and scan rules, the abstract against release 1.0's,
+the checks of the views, whose timing models agree with the block within
+0.96 ps, the views' changes against release 1.2's, the coverage of the
+remaining spares and the reach. The five planted faults of the fix and
+the eight of release 1.1 each failed the bench.
 
 7.3 Targets
 -----------

@@ -1419,8 +1419,9 @@ hold        ``spare_c51_nand3_0``  NAND3x1     A: ``d3_busy``, B: ``config_flush
 the request in all three.
 
 The connections that the fix breaks are listed below. Each break takes
-away the V1 via on the pin and the wire on M2 and M3 that then leads
-nowhere, and nothing on other layers.
+away the via that lands on the pin (V1, or V2 on the M2 pin shape that
+the XOR2's input B has inside the cell) and the wire on M2 and M3 that
+then leads nowhere, and nothing on other layers.
 
 ==============================  ====================  ==============================================
 Pin                             Leaves                Wire taken away
@@ -1428,7 +1429,8 @@ Pin                             Leaves                Wire taken away
 ``u_walker._3539_`` C           ``net5044``           V1 via, M2 stub and V2 via; the M4 branch and
                                                       its M3 landing stay and feed the inverter
 ``spare_c51_inv_1`` A           ``spare_c51_low_0``   V1 via and an M2 stub
-``spare_c51_xor2_0`` A and B    ``spare_c51_low_0``   V1 vias, an M2 stub, an M3 stub, three V2 vias
+``spare_c51_xor2_0`` A and B    ``spare_c51_low_0``   V1 via on A; three V2 vias, an M3 stub and an
+                                                      M2 stub to B's own M2 pin shape
 ``spare_c51_nand3_0`` A, B, C   ``spare_c51_high``    V1 vias, an M2 stub and a V2 via
 ==============================  ====================  ==============================================
 

@@ -83,24 +83,36 @@ kernel for want of memory after its ``goals`` check, while a clean-clone
 run of ``.ci/run`` went on beside it; that CI run passed its 13 steps in
 22 minutes. Sign-off runs and CI now run one after the other. Run 28
 repeated run 27 alone, passed every check and wrote release 1.3's rows of
-``runs/signoff.csv``. Run 29 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone, which rebuilds releases 1.0, 1.1 and 1.2, makes the fix and
-signs off all four configurations.
-
-Run 28 ended::
+``runs/signoff.csv``. It ended::
 
     SIGNOFF PASS capuchin_mmu_eco3: 31 passed; not applicable: antenna,
     levels, record
 
+Run 29, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit e8b8d79, rebuilt releases 1.0, 1.1 and 1.2, whose routed DEFs equal
+the digests of runs 16, 20 and 24, made the fix, whose routed DEF equals
+run 28's byte for byte, and signed off all four configurations. Every own
+check of the four releases followed and passed.
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
 
 3 Figures
 =========
 
-The figures of release 1.2 (run 24) and release 1.3 (run 28, which the
-release run repeats) are listed below.
+The figures of release 1.2 (run 24) and release 1.3 (run 29, equal to
+run 28's) are listed below.
 
 ==========================  ==========================  ==========================
-Figure                      Release 1.2, run 24         Release 1.3, run 28
+Figure                      Release 1.2, run 24         Release 1.3, run 29
 ==========================  ==========================  ==========================
 Setup slack, func, SS       +109.5 ps                   +109.5 ps
 Hold slack, FF              +7.6 ps                     +7.6 ps

@@ -45,6 +45,7 @@ last column.
 26  ECO sign-off        8d16ef7¹     +109.5     0        +7.6       0         0        10,238       ``11-release-1.3.rst``
 27  ECO sign-off        f3e4d02      —          —        —          —         —        —            ``11-release-1.3.rst``
 28  ECO sign-off        f3e4d02      +109.5     0        +7.6       0         0        10,238       ``11-release-1.3.rst``
+29  release, all four   e8b8d79      +109.5⁸    0        +7.6⁸      0         0        10,238⁸      ``11-release-1.3.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -54,7 +55,8 @@ routing, IR and DRC measured no timing. ⁴ Release 1.0's figures; the ECO
 sign-off of the same run failed ``equiv`` and was stopped. ⁵ Release 1.1's
 figures; release 1.0's equal those of run 18. ⁶ Release 1.2's figures;
 those of releases 1.0 and 1.1 equal those of runs 18 and 20. ⁷ Stopped by
-a full disk.
+a full disk. ⁸ Release 1.3's figures; those of releases 1.0, 1.1 and 1.2
+equal those of runs 18, 20 and 24.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -76,7 +78,8 @@ finding D3 on release 1.2's routed database, in the working folder: run
 25 failed ``frozen`` on exceptions that matched no change and was stopped
 by a full disk in ``drc``, run 26 passed every check but ``record``, run
 27 was killed for want of memory beside a CI run, and run 28 recorded the
-figures.
+figures. Run 29 signed off all four releases from a clean clone of commit
+e8b8d79.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

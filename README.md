@@ -12,22 +12,23 @@ and the integration notes in `doc/integration.rst`.
 
 ![Routed block with its spare cells in green](doc/layout.png)
 
-**Release 1.3** (`doc/release.rst`, section 7) fixes review finding D3
-on release 1.2's routed database in four masks, V1, M2, V2 and M3, with
-three of release 1.2's spare cells, and changes no cell: a configuration
-write no longer lets the refill at the head of the walker's queue be
-granted at the edge at which its flush marks it stale, nor one edge after
-the write. The fix was first settled in the pipeline model (`make
-model`), its plan is section 8.13 of the specification, the patches and
-the gate list are in `eco/eco3/`, the stage is `flow/metal_route.tcl`,
-`flow/metal_eco.tcl` and `scripts/metal_eco.py`, and its sign-off
-configuration is `signoff/capuchin_mmu_eco3.toml`. Run 28, a sign-off of
-this content in the working folder, ended `SIGNOFF PASS
-capuchin_mmu_eco3: 31 passed` and recorded its figures, and every own
-check of release 1.3 passed. The release run from a clean clone of this
-commit, which rebuilds and signs off all four releases, is run 29
-(`runs/11-release-1.3.rst`). The picture above is the routed block of
-release 1.3.
+**Release 1.3 is commit e8b8d79** (`doc/release.rst`, section 7). It
+fixes review finding D3 on release 1.2's routed database in four masks,
+V1, M2, V2 and M3, with three of release 1.2's spare cells, and changes no
+cell: a configuration write no longer lets the refill at the head of the
+walker's queue be granted at the edge at which its flush marks it stale,
+nor one edge after the write. The fix was first settled in the pipeline
+model (`make model`), its plan is section 8.13 of the specification, the
+patches and the gate list are in `eco/eco3/`, the stage is
+`flow/metal_route.tcl`, `flow/metal_eco.tcl` and `scripts/metal_eco.py`,
+and its sign-off configuration is `signoff/capuchin_mmu_eco3.toml`.
+Release run 29, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+that commit, rebuilt releases 1.0, 1.1 and 1.2 and signed them off again
+(`SIGNOFF PASS` with 30, 32 and 32 passed), made the fix, ended
+`SIGNOFF PASS capuchin_mmu_eco3: 32 passed`, and every own check of the
+four releases that followed passed (`runs/11-release-1.3.rst`). Later
+commits change only documents and run records. The picture above is the
+routed block of release 1.3.
 
 Release 1.2 is commit be056d0, signed off by run 24
 (`runs/10-release-1.2.rst`), release 1.1 is commit befbafa, signed off by
@@ -38,8 +39,9 @@ check-release-1.2-def`).
 
 ## Targets and results
 
-Every figure comes from run 28 of release 1.3, which recorded them
-(`runs/signoff.csv`), unless a row names another source. The figures of
+Every figure comes from release run 29 of release 1.3, commit e8b8d79,
+whose figures equal those that run 28 recorded (`runs/signoff.csv`),
+unless a row names another source. The figures of
 release 1.2 come from its release run 24. The testbench figures are those
 of the same run's `bench` check.
 
@@ -115,7 +117,7 @@ needed tool: it judges the block and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: bench, coverage and mutation checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL) and the planted faults of 1.3, release 1.2's configuration, the rules that release 1.3's documents carry, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off, about 16 minutes alone |
+| `make ci` | the test command of continuous integration: bench, coverage and mutation checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL) and the planted faults of 1.3, release 1.2's configuration, the rules that release 1.3's documents carry, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off, about 18 minutes |
 | `make layout` | every stage of release 1.0 from synthesis to the routed GDS, about 3 minutes on 8 threads |
 | `make views` | the hand-off views of release 1.0 under `build/views/` |
 | `make eco-layout`, `make eco-views` | release 1.1: the patched sources, their synthesis, the ECO stage on release 1.0's routed database, its GDS, and its views under `build/eco1/views/` |
