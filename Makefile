@@ -12,18 +12,25 @@ DESIGN     := capuchin_mmu
 THREADS    ?= 8
 BUILD      := build
 RTL        := $(shell cat rtl/files.f)
-FUNC_SDC   := constraints/func.sdc
 SETTINGS   := flow/settings.tcl
+
+# A speed grade builds the stages below in a build folder of its own,
+# from its own RTL list, constraints folder and settings file, which
+# flow/settings.tcl's values are overridden by (grade.mk)
+SYNTH_RTL      ?= rtl/files.f
+SDC_DIR        ?= constraints
+GRADE_SETTINGS ?=
+FUNC_SDC   := $(SDC_DIR)/func.sdc
 
 SYNTH_DIR  := $(BUILD)/synth
 NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/placed.def
-REPAIR_SDC := constraints/flow.sdc
+REPAIR_SDC := $(SDC_DIR)/flow.sdc
 FINAL      := $(BUILD)/finish/$(DESIGN)
 RELEASE    := $(BUILD)/finish/$(DESIGN)
 GDS        := $(BUILD)/gds/$(DESIGN).gds
 
-LAYOUT_ENV  = THREADS=$(THREADS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK)
+LAYOUT_ENV  = THREADS=$(THREADS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 # From the clock tree on, repairs see both corners and the scan shift paths
 TREE_ENV    = SDC_FILE=$(REPAIR_SDC) CORNERS="slow fast"
@@ -36,9 +43,9 @@ TREE_ENV    = SDC_FILE=$(REPAIR_SDC) CORNERS="slow fast"
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) rtl/files.f $(FUNC_SDC) $(SETTINGS) tools/synth.tcl
+$(NETLIST): $(shell cat $(SYNTH_RTL) 2>/dev/null) $(SYNTH_RTL) $(FUNC_SDC) $(SETTINGS) $(GRADE_SETTINGS) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	RTL_FILES=rtl/files.f SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	RTL_FILES=$(SYNTH_RTL) SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS)) \
 	    $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	cat $(SYNTH_DIR)/units.rpt
 
@@ -49,7 +56,7 @@ $(NETLIST): $(RTL) rtl/files.f $(FUNC_SDC) $(SETTINGS) tools/synth.tcl
 # Each stage reads the checkpoint of the one before and writes its own
 # .odb for the next stage and a .def for the checks and pictures
 define stage
-$(BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl flow/load.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
+$(BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/$(1)
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$(1) $(3) \
 	    $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(1).log; false)
@@ -60,13 +67,16 @@ $(eval $(call stage,scan_swap,$(BUILD)/floorplan/floorplan.odb,CHECKPOINT=$(BUIL
 $(eval $(call stage,global_place,$(BUILD)/scan_swap/scan_swap.odb,CHECKPOINT=$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/global_place/global_place.odb,CHECKPOINT=$(BUILD)/global_place/global_place.odb))
 
-$(BUILD)/place/placed.odb: $(BUILD)/scan_stitch/scan_stitch.odb flow/place.tcl flow/load.tcl $(SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
+# A speed grade puts its spare cells in ahead of the legal placement
+PLACE_FROM ?= scan_stitch
+
+$(BUILD)/place/placed.odb: $(BUILD)/$(PLACE_FROM)/$(PLACE_FROM).odb flow/place.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/place
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/place CHECKPOINT=$< \
 	    $(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; false)
 
-$(BUILD)/place/%.figures: $(BUILD)/place/placed.odb flow/report.tcl constraints/%.sdc
-	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/place CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc \
+$(BUILD)/place/%.figures: $(BUILD)/place/placed.odb flow/report.tcl $(SDC_DIR)/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/place CHECKPOINT=$< MODE=$* SDC_FILE=$(SDC_DIR)/$*.sdc \
 	    $(LAYOUT) flow/report.tcl > $(BUILD)/place/report_$*.log 2>&1 || (tail -20 $(BUILD)/place/report_$*.log; false)
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
@@ -89,7 +99,7 @@ $(eval $(call stage,cts,$(BUILD)/place/placed.odb $(REPAIR_SDC),CHECKPOINT=$(BUI
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/cts/cts.odb $(TREE_ENV)))
 $(eval $(call stage,eco,$(BUILD)/route/route.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/route/route.odb $(TREE_ENV)))
 
-$(RELEASE).odb: $(BUILD)/eco/eco.odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
+$(RELEASE).odb: $(BUILD)/eco/eco.odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/finish
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/finish CHECKPOINT=$< $(TREE_ENV) \
 	    $(LAYOUT) flow/finish.tcl > $(BUILD)/finish/finish.log 2>&1 || (tail -20 $(BUILD)/finish/finish.log; false)
@@ -98,16 +108,16 @@ $(RELEASE).def $(RELEASE).v: $(RELEASE).odb ;
 
 # Figures of each mode at both corners, on estimated wires behind the
 # tree and on extracted ones once routed
-$(BUILD)/cts/%.figures: $(BUILD)/cts/cts.odb flow/report.tcl constraints/%.sdc
-	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/cts CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc CORNERS="slow fast" AFTER_TREE=1 \
+$(BUILD)/cts/%.figures: $(BUILD)/cts/cts.odb flow/report.tcl $(SDC_DIR)/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/cts CHECKPOINT=$< MODE=$* SDC_FILE=$(SDC_DIR)/$*.sdc CORNERS="slow fast" AFTER_TREE=1 \
 	    $(LAYOUT) flow/report.tcl > $(BUILD)/cts/report_$*.log 2>&1 || (tail -20 $(BUILD)/cts/report_$*.log; false)
 
-$(BUILD)/route/%.figures: $(BUILD)/route/route.odb flow/report.tcl constraints/%.sdc
-	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/route CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
+$(BUILD)/route/%.figures: $(BUILD)/route/route.odb flow/report.tcl $(SDC_DIR)/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/route CHECKPOINT=$< MODE=$* SDC_FILE=$(SDC_DIR)/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
 	    $(LAYOUT) flow/report.tcl > $(BUILD)/route/report_$*.log 2>&1 || (tail -20 $(BUILD)/route/report_$*.log; false)
 
-$(BUILD)/finish/%.figures: $(FINAL).odb flow/report.tcl constraints/%.sdc
-	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/finish CHECKPOINT=$< MODE=$* SDC_FILE=constraints/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
+$(BUILD)/finish/%.figures: $(FINAL).odb flow/report.tcl $(SDC_DIR)/%.sdc
+	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/finish CHECKPOINT=$< MODE=$* SDC_FILE=$(SDC_DIR)/$*.sdc CORNERS="slow fast" AFTER_TREE=1 ROUTED=1 \
 	    $(LAYOUT) flow/report.tcl > $(BUILD)/finish/report_$*.log 2>&1 || (tail -20 $(BUILD)/finish/report_$*.log; false)
 
 cts: $(BUILD)/cts/cts.odb $(BUILD)/cts/func.figures $(BUILD)/cts/shift.figures
@@ -181,7 +191,7 @@ VIEW_FILES    := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN
 # $(call view_session,VARIABLES)
 define view_session
 mkdir -p $(VIEWS)
-THREADS=$(THREADS) CHECKPOINT=$(FINAL).odb SPEF_FILE=$(FINAL).spef VIEW_FILE=$@ VIEW_HOOK=$(VIEW_HOOK) $(1) \
+THREADS=$(THREADS) CHECKPOINT=$(FINAL).odb SPEF_FILE=$(FINAL).spef VIEW_FILE=$@ VIEW_HOOK=$(VIEW_HOOK) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS)) $(1) \
     $(LAYOUT) flow/views.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 endef
 
@@ -193,7 +203,7 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL).odb flow/views.tcl $(SETTINGS)
 # The models are written from a copy of each mode's constraints without
 # input drivers, because a model would count the clock port's driver
 # into every arc
-$(VIEWS)/%_model.sdc: constraints/%.sdc
+$(VIEWS)/%_model.sdc: $(SDC_DIR)/%.sdc
 	mkdir -p $(VIEWS)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
@@ -205,8 +215,8 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SE
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) constraints/%.sdc
-	$(call view_session,VIEW=constraints CORNER=slow SDC_FILE=constraints/$*.sdc)
+$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef flow/views.tcl $(SETTINGS) $(SDC_DIR)/%.sdc
+	$(call view_session,VIEW=constraints CORNER=slow SDC_FILE=$(SDC_DIR)/$*.sdc)
 
 # Both parasitics views are the one extraction
 $(SPEF_VIEWS): $(FINAL).spef
@@ -1109,3 +1119,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+include grade.mk

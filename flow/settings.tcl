@@ -284,3 +284,13 @@ set eco_hold_margin     5
 
 # Resistance of the top supply layers, as the extraction rules give it
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ==================================================================
+# Speed grades
+# ==================================================================
+
+# A speed grade's settings file overrides the values above that its
+# period asks to change, and says why for each (grade.mk names it)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------
+# grade_1ghz.tcl  Settings of the 1.0 GHz grade that differ from the
+# block's, each with its reason (specification, 1.0 GHz grade plan)
+# ------------------------------------------------------------------
+
+set grade_name          1ghz
+set clock_period_ps     1000
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# At 1,000 ps the tree builder spends skew on data paths unless it is
+# bounded: unbounded, it spread the arrivals over 150 ps (run 30), which
+# the port registers' 30 ps limit and the tree budget do not allow
+set tree_options        {-apply_ndr half -max_skew 40}

@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------
+# grade.mk  The 1.0 GHz speed grade of release 1.3
+# ------------------------------------------------------------------
+
+# The grade is a new implementation of release 1.3's RTL (release 1.0's
+# sources with the patches of releases 1.1 and 1.3, the copy that
+# make fix-sources writes) by the block's own stages, in a build folder
+# of its own, with its own constraints and the settings that differ.
+GRADE          := 1ghz
+GRADE_BUILD    := $(BUILD)/$(GRADE)
+GRADE_SDC_DIR  := constraints/$(GRADE)
+GRADE_SETTINGS_FILE := flow/grade_$(GRADE).tcl
+GRADE_FINAL    := $(GRADE_BUILD)/finish/$(DESIGN)
+GRADE_DESIGN   := $(GRADE_BUILD)/design.json
+
+# The stages above, run again for the grade
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) \
+             SYNTH_RTL=$(FIX_BUILD)/rtl/files.f GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+
+.PHONY: grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-design
+
+# The design description of the grade: release 1.3's, with the grade's
+# clock periods, so that the bench runs at the grade's period
+$(GRADE_DESIGN): $(FIX_DESIGN) scripts/grade_design.py
+	mkdir -p $(GRADE_BUILD)
+	$(PYTHON) scripts/grade_design.py --design $(FIX_DESIGN) --clock clk=1.000 --clock aclk=2.000 \
+	    --flow-sdc $(GRADE_SDC_DIR)/func.sdc --flow-sdc $(GRADE_SDC_DIR)/shift.sdc -o $@
+
+grade-design: $(GRADE_DESIGN)
+
+grade-synth: $(FIX_DESIGN)
+	$(GRADE_MAKE) synth
+
+grade-place: $(FIX_DESIGN)
+	$(GRADE_MAKE) place
+
+grade-cts: $(FIX_DESIGN)
+	$(GRADE_MAKE) cts
+
+grade-route: $(FIX_DESIGN)
+	$(GRADE_MAKE) route
+
+grade-layout: $(FIX_DESIGN) $(GRADE_DESIGN)
+	$(GRADE_MAKE) layout
+
+grade-views: grade-layout
+	$(GRADE_MAKE) views
