@@ -11,7 +11,6 @@ include tools/tools.mk
 DESIGN     := capuchin_mmu
 THREADS    ?= 8
 BUILD      := build
-RTL        := $(shell cat rtl/files.f)
 SETTINGS   := flow/settings.tcl
 
 # A speed grade builds the stages below in a build folder of its own,
@@ -20,6 +19,8 @@ SETTINGS   := flow/settings.tcl
 SYNTH_RTL      ?= rtl/files.f
 SDC_DIR        ?= constraints
 GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+RTL        := $(shell cat $(SYNTH_RTL))
 FUNC_SDC   := $(SDC_DIR)/func.sdc
 
 SYNTH_DIR  := $(BUILD)/synth

@@ -45,3 +45,36 @@ grade-layout: $(FIX_DESIGN) $(GRADE_DESIGN)
 
 grade-views: grade-layout
 	$(GRADE_MAKE) views
+
+# ------------------------------------------------------------------
+# Continuous integration of the grade
+# ------------------------------------------------------------------
+
+.PHONY: grade-ci grade-check-placed grade-check-floorplan grade-equivalence grade-early
+
+GRADE_CI_LOG    := $(BUILD)/ci/grade.log
+GRADE_CI_STATUS := $(BUILD)/ci/grade.status
+
+grade-check-placed: grade-place
+	$(GRADE_MAKE) check-placed
+
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+# The grade's last netlist, after placement, against release 1.3's RTL
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
+
+grade-early: grade-place $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml --early $(GRADE_BUILD)/place/placed.def --out $(BUILD)/signoff/ci_$(GRADE)
+
+# The grade's flow through placement with its checks, the equivalence
+# of its placed netlist and its early sign-off, one after the other.
+# make ci starts it beside the bench checks and waits for its status.
+grade-ci:
+	$(MAKE) --no-print-directory grade-place grade-design
+	$(MAKE) --no-print-directory grade-check-placed
+	$(MAKE) --no-print-directory grade-check-floorplan
+	$(MAKE) --no-print-directory grade-equivalence
+	$(MAKE) --no-print-directory grade-early
+	@echo "grade-ci: placement, its checks, equivalence and early sign-off of the 1.0 GHz grade passed"
