@@ -37,6 +37,37 @@ build still gives their routed DEFs byte for byte (`make
 check-release-def`, `make check-release-1.1-def`, `make
 check-release-1.2-def`).
 
+## Release 1.4 in progress: the 1.0 GHz grade
+
+Release 1.4 is a 1.0 GHz speed grade of release 1.3, `capuchin_mmu_1ghz`:
+release 1.3's RTL built anew by the block's own stages in `build/1ghz`,
+in the same outline and pin order, with its own constraints
+(`constraints/1ghz/`, period 1,000 ps), the settings that differ
+(`flow/grade_1ghz.tcl`), the make targets in `grade.mk` and its sign-off
+configuration `signoff/capuchin_mmu_1ghz.toml` with the locked limits. It
+is not signed off yet. Releases 1.0 to 1.3 are unchanged; after the
+grade's changes to the shared make and settings files a rebuild of
+release 1.0 still gave its routed DEF byte for byte (`make
+check-release-def`, commit 8f506c1).
+
+Trial figures (working folder, commit 8f506c1, no spare cells yet; run
+records follow with the release):
+
+| Run | What | Result |
+|---|---|---|
+| 30 | grade flow with release 1.0's settings | synthesis 50,559 cells, 5.4% SLVT; placement estimate +60.4 ps; the clock tree, with no skew bound, spread the arrivals over 150.4 ps at 345.1 ps insertion, over the tree budget (320 and 45 ps), and the stage stopped |
+| 31 | tree skew bounded at 40 ps | tree 301.2 ps insertion, 35.2 ps spread; routed with 0 router violations; after the routed repair +38.4 ps setup at SS, +8.1 ps hold at FF, 59,465 cells, 4.9% SLVT |
+| 32 | sign-off of run 31's layout (`signoff run`, no `--record`) | `SIGNOFF FAIL capuchin_mmu_1ghz (not signed off): 29 passed; failed: record`; setup +53.7 ps, hold +7.7 ps, power 127.64 mW, bench at the grade's period with the latency and throughput goals met (3, 7, 7, 7, 7 cycles, 2,000 lookups per 1,000 cycles) |
+
+Open for release 1.4: the spare cells put in ahead of the legal placement
+(review finding E1), the grade's own checks (scan shift, reset check,
+placement and floorplan rules, SLVT share, cell count, pin order, spare
+reach and coverage, abstract and timing models), the plan section of the
+specification and its review, the row of `runs/signoff.csv` (run with
+`--record`), the grade's steps in `make ci`, `make signoff` over five
+releases, run records, release note section 8 and integration notes. The
+figures in the next section are release 1.3's.
+
 ## Targets and results
 
 Every figure comes from release run 29 of release 1.3, commit e8b8d79,
