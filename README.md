@@ -27,7 +27,8 @@ that commit, rebuilt releases 1.0, 1.1 and 1.2 and signed them off again
 (`SIGNOFF PASS` with 30, 32 and 32 passed), made the fix, ended
 `SIGNOFF PASS capuchin_mmu_eco3: 32 passed`, and every own check of the
 four releases that followed passed (`runs/11-release-1.3.rst`). Later
-commits change only documents and run records. The picture above is the
+commits add the 1.0 GHz grade (next section); of releases 1.0 to 1.3,
+only release 1.0's rebuild was checked after them (its DEF digest holds). The picture above is the
 routed block of release 1.3.
 
 Release 1.2 is commit be056d0, signed off by run 24
