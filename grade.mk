@@ -14,8 +14,15 @@ GRADE_FINAL    := $(GRADE_BUILD)/finish/$(DESIGN)
 GRADE_DESIGN   := $(GRADE_BUILD)/design.json
 
 # The stages above, run again for the grade
+# The spares of specification 8.12 go in ahead of the legal placement.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) \
-             SYNTH_RTL=$(FIX_BUILD)/rtl/files.f GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+             SYNTH_RTL=$(FIX_BUILD)/rtl/files.f GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) PLACE_FROM=spare_place
+
+# Release 1.2's spare clusters, the same names, kinds and ties, placed
+# after scan stitching and before the legal placement, so that the
+# legal placement, the tree and the router work around them. Its rule
+# is defined for every build folder and used where PLACE_FROM names it.
+$(eval $(call stage,spare_place,$(BUILD)/scan_stitch/scan_stitch.odb $(SPARE_PLAN),CHECKPOINT=$(BUILD)/scan_stitch/scan_stitch.odb SPARE_PLAN=$(SPARE_PLAN)))
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-design
 
@@ -59,7 +66,7 @@ grade-check-placed: grade-place
 	$(GRADE_MAKE) check-placed
 
 grade-check-floorplan: grade-place
-	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) check-floorplan SPARE_PREFIX=$(SPARE_PREFIX)
 
 # The grade's last netlist, after placement, against release 1.3's RTL
 grade-equivalence: grade-place
@@ -78,3 +85,5 @@ grade-ci:
 	$(MAKE) --no-print-directory grade-equivalence
 	$(MAKE) --no-print-directory grade-early
 	@echo "grade-ci: placement, its checks, equivalence and early sign-off of the 1.0 GHz grade passed"
+
+include grade_checks.mk

@@ -11,6 +11,7 @@ set clock_period_ps     1000
 # ------------------------------------------------------------------
 
 # At 1,000 ps the tree builder spends skew on data paths unless it is
-# bounded: unbounded, it spread the arrivals over 150 ps (run 30), which
-# the port registers' 30 ps limit and the tree budget do not allow
+# bounded: unbounded, it spread the arrivals over 150 ps at 345 ps
+# insertion (run 30), over the tree budget of the grade's plan and far
+# over the 50 ps that sign-off allows between port registers
 set tree_options        {-apply_ndr half -max_skew 40}

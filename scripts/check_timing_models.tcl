@@ -81,10 +81,16 @@ close $bench
 read_verilog $bench_file
 link_design model_check
 
+# The block's core period, unless a speed grade's settings give its own
+if {![info exists clock_period_ps]} {
+    set clock_period_ps 1111
+}
+puts [format "       clocks clk %d ps, aclk %d ps" $clock_period_ps [expr {2 * $clock_period_ps}]]
+
 # The model's arcs count from the clock at the port, which holds only
 # with propagated clocks
-create_clock -name clk  -period 1111 [get_ports clk]
-create_clock -name aclk -period 2222 [get_ports aclk]
+create_clock -name clk  -period $clock_period_ps [get_ports clk]
+create_clock -name aclk -period [expr {2 * $clock_period_ps}] [get_ports aclk]
 set_propagated_clock [all_clocks]
 dict for {port clock} $inputs {
     set_input_delay 0 -clock $clock [get_ports $port]
