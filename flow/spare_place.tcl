@@ -276,8 +276,48 @@ foreach bterm [$block getBTerms] {
         break
     }
 }
+set port_points [expr {[llength $cell_x] - $logic_cells}]
+
+# The hold repair after the clock tree puts delay buffers beside the
+# macros' input pins, which ask for 50 ps of hold, in channels that held
+# no logic at placement. Each input pin, moved out to the halo's edge on
+# its own side and taken once per micron, is a point to cover as well.
+set pin_points {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bx0 [expr {[um [$box xMin]] - $macro_halo}]
+    set by0 [expr {[um [$box yMin]] - $macro_halo}]
+    set bx1 [expr {[um [$box xMax]] + $macro_halo}]
+    set by1 [expr {[um [$box yMax]] + $macro_halo}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            continue
+        }
+        set px [um $px]
+        set py [um $py]
+        set sides [lsort -real -index 0 [list [list [expr {$px - $bx0}] $bx0 $py] [list [expr {$bx1 - $px}] $bx1 $py] \
+                                              [list [expr {$py - $by0}] $px $by0] [list [expr {$by1 - $py}] $px $by1]]]
+        lassign [lindex $sides 0] - x y
+        set x [expr {min(max($x, $core_x0), $core_x1)}]
+        set y [expr {min(max($y, $core_y0), $core_y1)}]
+        set key [expr {round($x)}],[expr {round($y)}]
+        if {![dict exists $pin_points $key]} {
+            dict set pin_points $key 1
+            lappend cell_x $x
+            lappend cell_y $y
+            lappend cell_area 0.0
+        }
+    }
+}
 set point_count [llength $cell_x]
-puts "Points to cover: $logic_cells logic cells and [expr {$point_count - $logic_cells}] ports"
+puts "Points to cover: $logic_cells logic cells, $port_points ports and [dict size $pin_points] macro input pin places"
 
 set bins {}
 for {set i 0} {$i < $point_count} {incr i} {
