@@ -431,20 +431,24 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-release-def check-placed check-floorplan check-views scan-shift reset-check
 
 # Release 1.0 is rebuilt and signed off first, then the ECO of release
-# 1.1 on its routed database, the spares of release 1.2 on 1.1's and the
-# metal fix of release 1.3 on 1.2's. All four sign-offs and all own
-# checks run, and the target fails at the end when one of them failed.
+# 1.1 on its routed database, the spares of release 1.2 on 1.1's, the
+# metal fix of release 1.3 on 1.2's and the 1.0 GHz grade from release
+# 1.3's RTL. All five sign-offs and all own checks run, and the target
+# fails at the end when one of them failed (the grade's listed misses
+# are printed, see grade_checks.mk).
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
 	$(MAKE) eco-layout eco-views
 	$(MAKE) spare-layout spare-views
 	$(MAKE) fix-synth fix-layout fix-views
+	$(MAKE) grade-layout grade-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(SPARE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
@@ -453,6 +457,8 @@ signoff:
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) spare-checks || status=1; \
 	$(MAKE) fix-checks || status=1; \
+	$(MAKE) check-release-1.3-def || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
@@ -978,6 +984,24 @@ check-release-1.2-def-defect: $(SPARE_FINAL).def
 	! (cd $(FIX_BUILD)/check_release && sed 's#$(SPARE_FINAL)#$(notdir $(SPARE_FINAL))#' $(abspath $(RELEASE_1_2_DEF)) | sha256sum --check)
 	@echo "check-release-1.2-def: the changed DEF was found"
 
+# The routed database of release 1.3 must stay as released while the
+# grade is added. Run 29 compared it with run 28's byte for byte but
+# committed no digest; this one is of a rebuild after the grade's first
+# commits, which left release 1.3's stage files as they were (only the
+# settings gained the grade's hook, which is empty for the releases) and
+# in which releases 1.0 to 1.2 matched their digests.
+RELEASE_1_3_DEF := eco/release-1.3.sha256
+
+check-release-1.3-def: $(FIX_FINAL).def
+	sha256sum --check $(RELEASE_1_3_DEF)
+	@echo "check-release-1.3-def: $(FIX_FINAL).def is release 1.3's routed DEF"
+
+check-release-1.3-def-defect: $(FIX_FINAL).def
+	mkdir -p $(FIX_BUILD)/check_release_1.3
+	sed '0,/^DIEAREA/s/^DIEAREA.*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(FIX_FINAL).def > $(FIX_BUILD)/check_release_1.3/$(notdir $(FIX_FINAL)).def
+	! (cd $(FIX_BUILD)/check_release_1.3 && sed 's#$(FIX_FINAL)#$(notdir $(FIX_FINAL))#' $(abspath $(RELEASE_1_3_DEF)) | sha256sum --check)
+	@echo "check-release-1.3-def: the changed DEF was found"
+
 # The documents carry the rules that the fix changes
 fix-rules:
 	patch -p1 -R --dry-run --fuzz=0 -s < $(FIX_DIR)/rules.patch
@@ -1083,7 +1107,8 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
 # Bench checks of releases 1.0, 1.1 and 1.3 first (release 1.2 has 1.1's
-# RTL and testbench), then the flow through placement with its checks.
+# RTL and testbench), then the flow through placement with its checks,
+# and the 1.0 GHz grade's flow through placement with its own.
 # Make stops at the first step that fails, before that step is listed.
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
@@ -1116,6 +1141,8 @@ ci:
 	@$(call ci_passed,equivalence)
 	$(MAKE) early
 	@$(call ci_passed,early sign-off)
+	$(MAKE) grade-ci
+	@$(call ci_passed,1.0 GHz grade: placement and its checks, equivalence and early sign-off)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 clean:

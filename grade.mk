@@ -59,9 +59,6 @@ grade-views: grade-layout
 
 .PHONY: grade-ci grade-check-placed grade-check-floorplan grade-equivalence grade-early
 
-GRADE_CI_LOG    := $(BUILD)/ci/grade.log
-GRADE_CI_STATUS := $(BUILD)/ci/grade.status
-
 grade-check-placed: grade-place
 	$(GRADE_MAKE) check-placed
 
@@ -76,8 +73,8 @@ grade-early: grade-place $(GRADE_DESIGN)
 	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml --early $(GRADE_BUILD)/place/placed.def --out $(BUILD)/signoff/ci_$(GRADE)
 
 # The grade's flow through placement with its checks, the equivalence
-# of its placed netlist and its early sign-off, one after the other.
-# make ci starts it beside the bench checks and waits for its status.
+# of its placed netlist and its early sign-off, one after the other, as
+# the last step of make ci.
 grade-ci:
 	$(MAKE) --no-print-directory grade-place grade-design
 	$(MAKE) --no-print-directory grade-check-placed

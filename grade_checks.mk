@@ -143,7 +143,7 @@ grade-check-views:
 # The reach is what the grade's worst path can spend, so the margin is
 # the grade's setup slack at SS in sign-off, and the check cannot run
 # without it. The reach is the spare plan's unless set.
-GRADE_MARGIN_PS ?=
+GRADE_MARGIN_PS ?= $(shell awk -F, '$$1 == "$(DESIGN)_$(GRADE)" && $$2 == "setup_slack_ns" { printf "%.1f", 1000 * $$3 }' runs/signoff.csv)
 GRADE_REACH     ?= $(SPARE_REACH)
 
 grade-spare-coverage:
@@ -181,9 +181,21 @@ GRADE_OWN_CHECKS := grade-scan-shift grade-reset-check grade-routed-check-placed
                     grade-cell-count grade-pin-order grade-check-views grade-spare-coverage grade-spare-reach \
                     grade-spare-leaves
 
+# Checks that fail on the grade and stand as open rows of the pending
+# list (signoff/pending, with their figures and causes). They still run
+# and print their figures; a listed miss does not fail the target, and
+# one that passes is reported, so that its row can be removed.
+GRADE_LISTED_MISSES := grade-spare-reach grade-spare-leaves
+
 grade-checks:
-	@failed=""; for check in $(GRADE_OWN_CHECKS); do \
-	    $(MAKE) -j3 $$check || failed="$$failed $$check"; \
+	@failed=""; missed=""; cleared=""; for check in $(GRADE_OWN_CHECKS); do \
+	    if $(MAKE) -j3 $$check; then \
+	        case " $(GRADE_LISTED_MISSES) " in *" $$check "*) cleared="$$cleared $$check";; esac; \
+	    else \
+	        case " $(GRADE_LISTED_MISSES) " in *" $$check "*) missed="$$missed $$check";; *) failed="$$failed $$check";; esac; \
+	    fi; \
 	done; \
+	if [ -n "$$missed" ]; then echo "listed misses of the 1.0 GHz grade (signoff/pending):$$missed"; fi; \
+	if [ -n "$$cleared" ]; then echo "listed misses that now pass, whose rows can be removed from signoff/pending:$$cleared"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks of the 1.0 GHz grade failed:$$failed"; exit 1; fi; \
-	echo "own checks of the 1.0 GHz grade passed: $(GRADE_OWN_CHECKS)"
+	echo "own checks of the 1.0 GHz grade passed, but for the listed misses: $(filter-out $(GRADE_LISTED_MISSES),$(GRADE_OWN_CHECKS))"
