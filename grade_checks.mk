@@ -182,10 +182,11 @@ GRADE_OWN_CHECKS := grade-scan-shift grade-reset-check grade-routed-check-placed
                     grade-spare-leaves
 
 # Checks that fail on the grade and stand as open rows of the pending
-# list (signoff/pending, with their figures and causes). They still run
-# and print their figures; a listed miss does not fail the target, and
-# one that passes is reported, so that its row can be removed.
-GRADE_LISTED_MISSES := grade-spare-reach grade-spare-leaves
+# list, keyed grade-checks:TARGET in signoff/pending with their figures
+# and causes. They still run and print their figures; a listed miss does
+# not fail the target, and one that passes is reported, so that its row
+# can be removed.
+GRADE_LISTED_MISSES := $(shell sed -n 's/^grade-checks:\([a-z0-9-]*\) .*/\1/p' signoff/pending 2>/dev/null)
 
 grade-checks:
 	@failed=""; missed=""; cleared=""; for check in $(GRADE_OWN_CHECKS); do \
