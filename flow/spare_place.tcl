@@ -674,6 +674,7 @@ for {set k 0} {$k < $cluster_count} {incr k} {
     set grid_register [lindex $grid_registers $k]
     set register [nearest_register $x $y $free_registers]
     lappend cluster_registers $register
+    dict set cluster_register $cluster [lindex $register 1]
     puts $cluster_report [format "%s %-22s %7.2f %7.2f  %7.2f %7.2f  %6.1f  %6.1f %s" $cluster $region \
                               $node_x $node_y $x $y [expr {abs($x - $node_x) + abs($y - $node_y)}] {*}$register]
 }
@@ -691,6 +692,16 @@ set tie_outputs {}
 foreach {tie cell output} $spare_ties {
     dict set tie_outputs $tie $output
 }
+# Release 1.2 ties a spare flip-flop's clock low ("tie"); a plan may put
+# it on an ungated clk leaf instead ("leaf"), so that a fix that uses it
+# needs no clock wire (review finding E1)
+if {![info exists spare_flop_clock]} {
+    set spare_flop_clock tie
+}
+if {$spare_flop_clock ni {tie leaf}} {
+    error "spare_place: spare_flop_clock is $spare_flop_clock, not tie or leaf"
+}
+set clocked_flops 0
 set tie_nets {}
 foreach spare $spares {
     lassign $spare inst cluster tie
@@ -713,13 +724,21 @@ foreach spare $spares {
             $iterm connect $net
         }
     }
+    # A spare flip-flop clocked from the start takes the clock net of its
+    # cluster's nearest ungated register, so the tree gives it a leaf
+    if {$spare_flop_clock eq "leaf" && [string match "SDF*" [[$inst getMaster] getName]]} {
+        set register [$block findInst [dict get $cluster_register $cluster]]
+        set clock_net [[$register findITerm CLK] getNet]
+        [$inst findITerm CLK] connect $clock_net
+        incr clocked_flops
+    }
 }
 
 # Repair must neither remove nor resize a spare gate, nor buffer a tie
 # net. The flip-flops stay free, because the tree builder stops on a
-# register that it may not touch; their clock pins sit on a tie, so it
-# never reaches them, and with no clock and an open output no repair
-# sees them either.
+# register that it may not touch. Tied, their clock pins are never
+# reached; on a leaf, the tree reaches them as sinks. With constant data
+# inputs and an open output no repair sees them either way.
 set widest_tie 0
 foreach spare $spares {
     set inst [lindex $spare 0]
@@ -755,6 +774,7 @@ foreach {kind cell count tie} $spare_cluster {
 puts [format "Spare kind %-6s %-22s %5d" tie "TIELOx1 and TIEHIx1" [dict get $added_by_kind tie]]
 puts [format "Spare clusters: %d, cells: %d, area %.1f um2; tie nets: %d, at most %d pins" \
           $cluster_count [llength $spares] [expr {$cluster_count * $cluster_area}] [dict size $tie_nets] $widest_tie]
+puts "Spare flip-flop clocks: $spare_flop_clock, $clocked_flops on ungated $core_clock_port leaves"
 
 set moves {}
 set fills {}
