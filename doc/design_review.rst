@@ -25,7 +25,10 @@ plan, which timed the reach again and worked the tie-off, the clocking of
 a spare register and the fix of D3 through the routed database. F1 to F11
 came from a review of release 1.3's plan of the metal fix of D3, given
 with the requirements and the specification alone, which worked the
-logic, the connections, the masks and the timing of the change. The fixes
+logic, the connections, the masks and the timing of the change. G1 to
+G14 came from a review of the plan of the 1.0 GHz grade (specification,
+section 8.7.1), given with the requirements and the specification alone,
+which checked it against the budgets and the corners. The fixes
 below are part of the Capuchin-MMU specification, and the numbers in
 parentheses are its sections, or sections of the Capuchin-MMU interface or
 integration notes where marked.
@@ -325,6 +328,77 @@ and passed every own check.
 | F11 | The stage's spare pick could differ  | Low      | The gate list names the expected     | make fix-layout         | fixed                    |
 |     | from the plan.                       |          | spares, and the stage fails on       |                         |                          |
 |     |                                      |          | another pick.                        |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G1  | The grade's spare reach check is     | High     | The miss stands in signoff/pending   | make grade-checks,      | open, listed (run 36)    |
+|     | planned to fail, so the grade cannot |          | with its figure and cause, and make  | signoff/pending         |                          |
+|     | count as signed off by its own       |          | grade-checks prints it as a listed   |                         |                          |
+|     | checks.                              |          | miss, not as a pass. A spare fit     |                         |                          |
+|     |                                      |          | that weighs each path's own slack is |                         |                          |
+|     |                                      |          | not written.                         |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G2  | On run 31's +38.4 ps the reach is    | High     | 8.7.1 gives the reach by margin,     | make grade-spare-reach  | fixed in the documents;  |
+|     | about 5 um, no more than a cluster's |          | names a base-layer change as the     | on the sign-off margin  | the reach miss is G1's   |
+|     | spread; resizing is no metal-only    |          | fallback and states the D3 case.     |                         |                          |
+|     | fix; release 1.3's D3 fix would not  |          |                                      |                         |                          |
+|     | fit at 1,000 ps.                     |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G3  | E1 stays open although the grade's   | High     | Tried in run 35: spare flip-flops on | make grade-spare-       | open, listed with its    |
+|     | spares go in before the tree, which  |          | ungated clk nets raised the          | leaves; run 35          | worst distance (run 36)  |
+|     | could take the spare flip-flops as   |          | insertion from 289.2 to 327.7 ps,    |                         |                          |
+|     | sinks.                               |          | over the 320 ps budget, so they stay |                         |                          |
+|     |                                      |          | tied. Cluster moves leave 16 of 68   |                         |                          |
+|     |                                      |          | clusters beyond 33.5 um, worst 86.3  |                         |                          |
+|     |                                      |          | um.                                  |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G4  | The bank read's budget is 0.4 ps on  | Medium   | 8.7.1 states the SS access that the  | slack and bench goals   | passed in run 34, +68.1  |
+|     | a typical-only macro view, with no   |          | measured slack covers and that the   | of the grade's sign-off | ps worst path; estimate  |
+|     | fallback named.                      |          | fallback is an RTL change under      |                         |                          |
+|     |                                      |          | eco/.                                |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G5  | Budgets of 0.4 to 35.3 ps are        | Low      | 8.7.1 calls the budgets projections  | slack of the grade's    | fixed in the documents;  |
+|     | smaller than the 40 ps skew bound,   |          | of release 1.3's tree; the grade's   | sign-off                | passed in run 34         |
+|     | and three stages came in below       |          | sign-off slack decides.              |                         |                          |
+|     | budget in run 31.                    |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G6  | Run 31's worst path (+38.4 ps) is    | Low      | The run record names the grade's     | slack of run 34         | fixed in the records     |
+|     | not named.                           |          | worst path at sign-off,              |                         |                          |
+|     |                                      |          | u_miss0.state[1] to                  |                         |                          |
+|     |                                      |          | u_slb.g_port[0].data[9], a miss      |                         |                          |
+|     |                                      |          | controller to the SLB match.         |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G7  | The spread of arrivals could grow    | Low      | Sign-off holds the port registers    | clocks check, run 34    | passed, port skew 16.2   |
+|     | past 45 ps from the tree stage to    |          | within 50 ps of their mean at this   |                         | ps at SS                 |
+|     | sign-off.                            |          | period.                              |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G8  | The clock settings were described    | Low      | 8.7.1 names the skew bound as the    | the tree stage's budget | fixed; -12.8 ps in run   |
+|     | inconsistently, and the macro clock  |          | only clock setting that differs; the | check                   | 34                       |
+|     | pin offset was not followed.         |          | tree stage reports the macro pin     |                         |                          |
+|     |                                      |          | offset against its 30 ps budget.     |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G9  | The aclk root chain was matched to a | Low      | Sign-off times the paths between clk | slack and clocks of run | passed; aclk 292.7 ps    |
+|     | shorter clk insertion, which puts    |          | and aclk at SS and FF.               | 34                      | against clk 285.1 ps at  |
+|     | hold at FF between the clocks at     |          |                                      |                         | SS                       |
+|     | risk.                                |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G10 | The plan quoted the IR limit as 2%;  | Low      | Corrected in 8.7.1, with the         | ir check, run 34        | passed, 0.90% on VSS, an |
+|     | the block's share is 1.5%.           |          | estimate scaled to about 0.91%.      |                         | estimate                 |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G11 | The scan and catch-all ports had no  | Low      | Sign-off times every port in both    | slack, constrained and  | passed                   |
+|     | measured slack at 467 ps.            |          | modes with the grade's budgets.      | sdc checks, run 34      |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G12 | The trial had no spares and no sign- | Low      | The grade was run with its spares    | hold at FF of run 34    | passed, +5.2 ps at FF    |
+|     | off figures for hold at FF, and the  |          | through sign-off; the citation is    |                         |                          |
+|     | 5 ps hold margin was cited to the    |          | 8.11.                                |                         |                          |
+|     | wrong section.                       |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G13 | The M8/M9 strap decision was argued  | Note     | The reason is the abstract: moving   | make grade-pin-order    | passed in run 34         |
+|     | from the floorplan check, which      |          | the M9 straps moves every M9 supply  | (abstract equal to      |                          |
+|     | covers M5 to M7 only.                |          | pin.                                 | release 1.0's)          |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G14 | The grade goes beyond the 900 MHz of | Note     | The grade has its locked limits,     | signoff lock, make      | fixed                    |
+|     | the requirements, and the plan named |          | sign-off configuration, views target | grade-views             |                          |
+|     | no limits file, views or README row  |          | and README targets; it meets 900 MHz |                         |                          |
+|     | for it.                              |          | as well.                             |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

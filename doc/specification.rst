@@ -1061,6 +1061,221 @@ period. Since release 1.1 that mode no longer holds ``scan_en`` at 1, so
 its paths to the scan flip-flops and the test enables of the clock gates
 are timed as well (Capuchin-MMU integration notes, section 9).
 
+8.7.1 The 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 GHz grade is a faster speed grade of release 1.3, and this is its
+plan, written before its final layout. It has release 1.3's function,
+which is release 1.0's RTL with the patches of releases 1.1 and 1.3
+applied to a copy, as ``make fix-sources`` writes it, and it runs at 1.0
+GHz at SS, 0.63 V and 100 °C. The grade is a new implementation by the
+block's own stages, in the outline of section 8.1 (302.616 x 203.310 µm)
+and with the pin order of section 8.3, and it is signed off as a level of
+its own, ``capuchin_mmu_1ghz``. Releases 1.0 to 1.3 do not change. The
+grade's limits differ from release 1.3's only in the items below.
+
+==================================================  ===========  =============
+Limit                                               Release 1.3  1.0 GHz grade
+==================================================  ===========  =============
+``clk`` period                                      1.111 ns     1.000 ns
+``aclk`` period, ``clk`` divided by two             2.222 ns     2.000 ns
+Port budget of ``rst_n`` and the scan ports         0.555 ns     0.500 ns
+Power of a ``fakeram_256x128`` for IR analysis      3.0 mW       3.34 mW
+Power of a ``fakeregfile_32x46`` for IR analysis    0.4 mW       0.45 mW
+==================================================  ===========  =============
+
+The external delays of the ports stay 445, 500, 610 and 1,110 ps, so the
+time left inside the block shrinks by the whole 111 ps. The macro powers
+are the estimates of the requirements scaled by 1,000/900 and rounded up.
+``aclk`` stays synchronous to ``clk``, the shift period stays 10 ns, and
+the uncertainties stay 33 ps for setup and 8 ps for hold.
+
+At 1,000 ps each stage of the table above keeps its arrival, and its
+required time and slack fall by 111 ps. These budgets are listed below,
+beside the worst slack of each stage in the trial layout of run 31
+(described below), which ``make stage-timing`` measured on its routed
+netlist and hand-off SPEF with the grade's functional constraints. The
+clock insertion is about 279 ps in the budgets and 301 ps in run 31.
+
+=============================  ========  =============  ============  ============  ========
+Stage                          Edges     Required (ps)  Budget slack  Run 31 slack  Basis
+                                                        (ps)          (ps)
+=============================  ========  =============  ============  ============  ========
+lookup port to ERAT match      E0 to E1  1,215.6        63.8          123.6         measured
+miss controller to ERAT match  E0 to E1  1,210.8        17.3          93.1          measured
+lookup port to SLB match       E0 to E1  1,203.8        55.6          93.7          measured
+miss controller to SLB match   E0 to E1  1,209.6        21.7          40.9          measured
+ERAT match to response         E1 to E2  1,069.3        309.0         260.5         measured
+SLB match to bank request      E1 to E2  1,195.2        133.2         178.8         measured
+crossbar to way macros         E2 to E3  1,175.4        281.1         354.5         estimate
+crossbar to bank registers     E2 to E3  1,182.3        341.8         368.8         measured
+bank read from the way macros  E3 to E4  1,213.6        35.3          110.5         estimate
+bank logic to LRU macro        E3 to E4  1,172.3        228.8         256.1         estimate
+LRU macro to bank logic        E3 to E4  1,217.0        340.3         326.1         estimate
+return crossbar                E4 to E5  1,193.8        387.0         319.7         measured
+response and ERAT fill         E5 to E6  1,074.4        9.3           72.2          measured
+walk request                   E6 to E7  1,193.7        280.4         321.7         measured
+walk response                  R to R+1  1,071.9        71.4          131.0         measured
+=============================  ========  =============  ============  ============  ========
+
+By the budgets, the worst bank read path (+111.4 ps at 1,111 ps) comes to
+about 0 ps, the fill check of the ERAT to about +9 ps, the ERAT re-look
+of a miss controller to about +17 ps and the walker input ``wk_rsp_id``
+(+146.3 ps) to about +35 ps. In run 31 every stage met its period, the
+worst being the SLB match from a miss controller at +40.9 ps. The worst
+path from a bank's request register to its result register had +105.8 ps
+and ``wk_rsp_id`` +83.6 ps, in the same timer. The port budgets at 1,000
+ps are listed below, with the worst path of each port group in run 31.
+The ``axi_`` paths, ``aresetn`` and the ports of scan chain 15 are timed
+on the 2,000 ps ``aclk`` period, and the stage report does not list the
+scan ports.
+
+======================  =============  ========================  ========================  ==========================
+Interface               External (ps)  Inside (ps)               Worst input, slack (ps)   Worst output, slack (ps)
+======================  =============  ========================  ========================  ==========================
+``ls0_``, ``ls1_``      445            522                       ``ls0_req_valid``, 116.7  ``ls1_req_ready``, 107.4
+``mnt_``                500            467                       ``mnt_req_valid``, 125.7  ``mnt_req_ready``, 134.6
+``wk_``                 610            357                       ``wk_rsp_valid``, 62.0    ``wk_req_valid``, 102.9
+``axi_``                1,110          857                       ``axi_awvalid``, 557.8    ``axi_wready``, 659.6
+``rst_n``, ``aresetn``  500, 1,110     467, 857                  ``rst_n``, 279.7
+``scan_``               500            467 (1,467 on chain 15)
+======================  =============  ========================  ========================  ==========================
+
+The stages with less than about 40 ps at 1,000 ps are the ERAT and SLB
+matches from the miss controllers, the fill check, the bank read and the
+walker's inputs. They are closed with the means below, in this order.
+
+* Threshold voltage. Synthesis maps at the grade's period with the LVT and
+  SLVT libraries, as for release 1.0 and with the same cells excluded, so
+  the short paths take SLVT cells. Repair after the clock tree and after
+  routing may swap more. The planned SLVT share is under 10% of the
+  cells, against the limit of 32%.
+* Sizing. The repair of each stage sizes the cells of the short paths, at
+  both corners from the clock tree on.
+* Placement. The die, the macro places, the bank street and channels and
+  the pin order stay release 1.0's. No path in the budgets needs a macro
+  to move, because the bank read runs inside each bank's own macros and
+  registers, and run 31 met it. The bank read's budget, about 0 ps, rests
+  on the typical-only macro view with its 10% derate; run 31's +105.8 ps
+  from request to result register would still hold for an SS access of
+  up to about 1.59 times the typical one. If it did not, the fix would be
+  a change of the RTL's bank pipeline under ``eco/``, which this grade
+  does not plan.
+* Useful clock skew. No skew is planned on purpose beyond what the tree
+  builder and its repair make (section 8.9). The builder's skew is bounded
+  at 40 ps, the one clock setting of the grade that differs from release
+  1.0's, because without a bound (run 30) it spread the arrivals over
+  about 150 ps with 345.1 ps of insertion, over the budgets below. The
+  port registers must also stay within 50 ps of their mean, which
+  sign-off checks at this period. Several budgets (0.4 to 35.3 ps) are
+  smaller than that bound, so they are projections of release 1.3's
+  tree, and the grade's sign-off slack is what decides.
+* Synthesis settings. They are unchanged except for the period.
+* Hold at FF. SLVT cells are faster at the fast corner as well, so the
+  hold repair (5 ps of margin, section 8.11 and the block's settings)
+  adds more delay cells. The ``aclk`` root chain of section 8.9 stays
+  release 1.0's, matched to a shorter ``clk`` insertion, so the paths
+  between ``clk`` and ``aclk`` registers are judged by sign-off's hold at
+  FF and setup at SS. The macro inputs ask for 50 ps of hold, as
+  before. The routed block of run 31 holds 2,272 hold buffers, against
+  2,068 in sign-off run 13.
+
+The clock tree keeps release 1.0's insertion, spread and macro pin
+budgets; the grade's settings add only the skew bound. Its figures in the clock tree stage of run 31 are listed
+below.
+
+=====================================  ==========  ======================
+Figure                                 Budget      Run 31, clock tree
+                                                   stage, est.
+=====================================  ==========  ======================
+Mean insertion at the registers, SS    320 ps      301.2 ps
+Spread of arrivals, registers and      45 ps       35.2 ps
+macros, SS
+Macro clock pin from the register      30 ps       -24.7 ps
+mean, SS
+=====================================  ==========  ======================
+
+The plan rests on two trial runs of the grade without spares, the first
+with release 1.0's settings and the second with the skew bound. Run 30 synthesized 50,559 cells, 2,752 of
+them SLVT (5.4%), and its placement estimate was +60.4 ps of setup. Its
+clock tree, with no bound on skew, had an insertion of 345.1 ps and
+arrivals from 206.3 to 356.6 ps, over the tree budget, so the stage
+stopped. Run 31 bounded the tree's skew at 40 ps and reached routing.
+Its figures are listed below.
+
+==========================================  ====================================
+Stage                                       Run 31
+==========================================  ====================================
+Clock tree, estimate after repair           +64.5 ps setup, +5.3 ps hold
+Global route, before repair                 +11.3 ps setup, -14.2 ps hold,
+                                            overflow of 18 tracks after the
+                                            first extra pass and none at the end
+Global route, after repair                  +40.1 ps setup, +8.5 ps hold
+Routed block after the ECO stage            +38.4 ps setup at SS, +8.1 ps hold
+                                            at FF, 0 router violations
+Cells of the routed block                   59,465, 4.9% SLVT, 9,976.2 µm²,
+                                            utilization 0.558
+==========================================  ====================================
+
+The spare cells of section 8.12 are part of the grade's placement from
+the start, with the same 68 clusters, contents, ties and names. A stage
+between the scan stitch and the legal placement puts the clusters in, so
+that the legal placement, the clock tree and the routing see them. The
+clusters start from the grid of section 8.12.2, but each moves within its
+tile toward the nearest ungated ``clk`` registers, so that as many
+clusters as possible have a clock pin on an ungated ``clk`` leaf within
+the 33.5 µm reach. In release 1.2, 23 of the 68 clusters had none, the
+farthest 84.8 µm away (review finding E1). A move may not take any logic
+cell, port or macro input pin out of the reach of every cluster, since
+the hold repair after the clock tree puts delay buffers beside the
+macros' input pins, where the placement had no logic. Every logic cell of
+the routed block must still have a spare of each kind within the reach.
+Eight groups of port buffers lie more than 67 µm from any ungated
+register, so moves alone cannot close E1. If clusters stay beyond the
+reach, E1 is listed with its worst distance. Since the grade's spares are
+placed before the clock tree, the tree could instead give each cluster
+a leaf by taking its spare flip-flops as sinks; this is tried once
+(``spare_flop_clock`` in the grade's settings), and kept only if the
+tree stays within its budgets below.
+
+The reach of section 8.12.1 rests on the block's setup margin. The
+grade's margin is far smaller (+38.4 ps in run 31, against +109.5 ps for
+release 1.2). By the rule of section 8.12.1, a spare adds 50.6 ps with
+the derate and the detours at 10 µm from the cell it serves, 62.7 ps at
+15 µm and 74.9 ps at 20 µm, so on run 31's margin the grade's reach is
+about 5 µm, no more than the spread of a legalised cluster, and on a
+margin of +70 ps about 17 µm. Less the 5 µm spread of a legalised cluster, a
+grid for a 17 µm reach needs at least about 115 clusters of 27 cells
+over the about 33,000 µm² of the core that the macros and their halos
+leave free, and one for 10 µm about 660, against 68. The grade therefore
+keeps the 68 clusters and the 33.5 µm grid of section 8.12 for coverage,
+and ``make grade-spare-reach`` checks the 33.5 µm reach against the
+grade's sign-off margin. It is expected to fail, and the miss is listed
+with its figure. A fix by spares on a path with less than about 109 ps
+of setup slack needs a nearer cluster, or else a change of the base
+layers, since a metal-only fix cannot resize a cell (section 8.12).
+Release 1.3's own fix of D3 (section 8.13.2), on a net with +144.7 ps at
+1,111 ps, would have about +34 ps at 1,000 ps, less than its spare 13.1
+µm away costs by this rule.
+
+The grade keeps release 1.0's M8 and M9 straps of section 8.5, at an
+offset of 4.0 µm. The straps lie above M7 and do not block the macros'
+pins, which the floorplan check's strap rule (M5 to M7) does not cover
+for that reason. The deciding reason is the abstract: the only clear M9
+offset that a floorplan trial of the grade found, 7.440 µm (0.200 µm from
+the nearest macro pin), would move every M9 supply pin of the block by
+3.44 µm from release 1.3's, where the core's grid lands on them, and the
+grade must drop into release 1.3's place. M8 straps run east to west and
+cross every pin edge at any offset. The macro power for IR analysis
+rises to 3.34 and 0.45 mW. Release 1.3 read 0.82% against the block's
+share of 1.5% (section 8.6; 2% in the requirements), which scales by
+1,000/900 to about 0.91%. The macros' Liberty power rises with the clock
+as well. The grade's sign-off measures the drop again, as an estimate on
+typical-only macro views.
+
+The plan is reviewed against the budgets and the corners, and the
+findings are in the review table (Capuchin-MMU design review).
+
 8.8 Hold at macro inputs
 ------------------------
 
