@@ -1142,7 +1142,7 @@ ci:
 	$(MAKE) early
 	@$(call ci_passed,early sign-off)
 	$(MAKE) grade-ci
-	@$(call ci_passed,1.0 GHz grade: placement and its checks, equivalence and early sign-off)
+	@$(call ci_passed,1.0 GHz grade through placement with its checks and equivalence and early sign-off)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 clean:
