@@ -53,6 +53,10 @@ grade-layout: $(FIX_DESIGN) $(GRADE_DESIGN)
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
+# A small copy of the grade's picture is the README's second, committed
+doc/layout_1ghz.png: $(GRADE_FINAL).png
+	$(SCALE_PICTURE) $< $@
+
 # ------------------------------------------------------------------
 # Continuous integration of the grade
 # ------------------------------------------------------------------
