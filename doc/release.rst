@@ -477,3 +477,104 @@ D3 is fixed, and the items below are added.
   whose path reads ``mnt_busy``, which now drives 14 µm more wire, and by
   0.24 ps or less elsewhere (``make fix-view-changes``).
 
+
+8 Release 1.4
+=============
+
+8.1 Change
+----------
+
+Release 1.4 adds the 1.0 GHz grade, ``capuchin_mmu_1ghz``: release 1.3's
+function at a ``clk`` period of 1.000 ns and an ``aclk`` period of 2.000
+ns at SS, 0.63 V and 100 °C, in the outline and with the pin order of
+release 1.0, so that it drops into the same place of the core floorplan.
+It is a new implementation of release 1.3's RTL (release 1.0's sources
+with the patches of releases 1.1 and 1.3), not an ECO, built by the
+block's own stages in ``build/1ghz`` (``make grade-layout``, ``make
+grade-views``). Its plan is section 8.7.1 of the Capuchin-MMU
+specification. Releases 1.0 to 1.3 are unchanged: a clean build still
+gives their routed DEFs, which ``make check-release-def``, ``make
+check-release-1.1-def``, ``make check-release-1.2-def`` and ``make
+check-release-1.3-def`` compare with committed digests.
+
+Against release 1.3's limits the grade changes only the periods, the
+catch-all port budget (0.500 ns, half the period) and the macro power for
+IR analysis (3.34 and 0.45 mW). The external delays of the ports stay
+445, 500, 610 and 1,110 ps, so the time left inside the block shrinks by
+111 ps. Its settings differ from release 1.0's in the clock period and
+the tree builder's skew bound of 40 ps. The RTL is release 1.3's without
+change: no path of the grade needed an RTL patch. The spare cells of
+release 1.2 (68 clusters, 1,836 cells, the same names) are placed ahead of
+the legal placement, and the spare flip-flops' clocks stay tied.
+
+8.2 Sign-off
+------------
+
+Run 36, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit c4de376, rebuilt releases 1.0 to 1.3 and the grade and signed off
+all five configurations with the release bars.
+
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+The grade's own checks followed: scan shift through its 16 chains, the
+four-state reset check on release 1.3's RTL and on the grade's netlist,
+the placement, floorplan and scan rules on its routed DEF, the SLVT share,
+the cell count, the pin order and abstract against release 1.0's, the
+views' checks with its timing models timed at 1,000 and 2,000 ps, and the
+spare coverage. Two own checks fail and stand in ``signoff/pending`` with
+their figures (section 8.4).
+
+8.3 Targets
+-----------
+
+========================  ==========================  =========================  =============================
+Target                    Limit                       Release 1.3, run 29        1.0 GHz grade, run 36
+========================  ==========================  =========================  =============================
+Core clock at SS          1.111 ns / 1.000 ns         setup slack +109.5 ps      setup slack +68.1 ps
+Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +5.2 ps
+AXI clock                 2.222 ns / 2.000 ns         met                        met
+Port skew, ``clk``, SS    50 ps                       17.6 ps                    16.2 ps
+SLVT share                at most 32% of cells        1.9%                       7.6% of the logic cells
+Static IR drop            1.5% (block's share)        0.82%, estimate            0.90%, estimate
+Power at TT               none (estimate)             114.8 mW                   127.7 mW
+Latency, throughput       3, 9 cycles; 1,990 / 1,000  3, 7; 2,000                3, 7; 2,000
+Die                       at most 61,525 µm²          61,524.9 µm²               61,524.9 µm², same outline
+Pin order                 release 1.0's               equal                      equal (``make grade-pin-order``)
+Spare coverage            33.5 µm                     33.34 µm                   32.75 µm
+Spare reach               on the setup margin         met at +109.5 ps           missed, listed (8.4)
+Ungated leaf per cluster  33.5 µm (review E1)         23 of 68 beyond, listed    16 of 68 beyond, listed
+========================  ==========================  =========================  =============================
+
+8.4 Known limits
+----------------
+
+The limits of section 7.4 hold for the grade, and the items below are
+added.
+
+* Spare reach: on the grade's margin of +68.1 ps a spare 33.5 µm away adds
+  108.6 ps by the rule of specification 8.12.1, so the margin's reach is
+  about 17 µm. A fix by spares on a path with less than about 109 ps of
+  setup slack needs a nearer cluster, or a change of the base layers.
+  Listed in ``signoff/pending`` (``grade-checks:grade-spare-reach``).
+* Review finding E1: 16 of the 68 clusters have no ungated ``clk`` leaf
+  within 33.5 µm, at worst 86.3 µm (``spare_c30``). Clocking the spare
+  flip-flops from the tree put the tree over its insertion budget (run
+  35). Listed in ``signoff/pending`` (``grade-checks:grade-spare-leaves``).
+* Hold at FF is +5.2 ps at worst, on ``ls0_req_ea[47]``, thinner than
+  release 1.3's +7.6 ps.
+* The bank read and every path through the macros rest on typical-only
+  macro views with a 10% derate, so their slack is an estimate.
+* The grade meets 900 MHz as well; it has its own views and Liberty,
+  which are not interchangeable with release 1.3's (integration notes,
+  section 14).

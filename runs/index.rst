@@ -46,6 +46,13 @@ last column.
 27  ECO sign-off        f3e4d02      —          —        —          —         —        —            ``11-release-1.3.rst``
 28  ECO sign-off        f3e4d02      +109.5     0        +7.6       0         0        10,238       ``11-release-1.3.rst``
 29  release, all four   e8b8d79      +109.5⁸    0        +7.6⁸      0         0        10,238⁸      ``11-release-1.3.rst``
+30  clock tree          8f506c1      +60.4⁹     0        —          —         —        —            ``12-release-1.4.rst``
+31  ECO and GDS         8f506c1      +38.4      0        +8.1       0         0        9,976        ``12-release-1.4.rst``
+32  sign-off            8f506c1      +53.7      0        +7.7       0         0        —            ``12-release-1.4.rst``
+33  sign-off            e52ee96      +46.4      0        +8.1       —         0        10,223       ``12-release-1.4.rst``
+34  sign-off            ea2dc02      +68.1      0        +5.2       1¹⁰       0        10,271       ``12-release-1.4.rst``
+35  clock tree          fa4b799      —          —        —          —         —        —            ``12-release-1.4.rst``
+36  release, all five   c4de376      +68.1¹¹    0        +5.2¹¹     1¹¹       0        10,271¹¹     ``12-release-1.4.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -56,7 +63,11 @@ sign-off of the same run failed ``equiv`` and was stopped. ⁵ Release 1.1's
 figures; release 1.0's equal those of run 18. ⁶ Release 1.2's figures;
 those of releases 1.0 and 1.1 equal those of runs 18 and 20. ⁷ Stopped by
 a full disk. ⁸ Release 1.3's figures; those of releases 1.0, 1.1 and 1.2
-equal those of runs 18, 20 and 24.
+equal those of runs 18, 20 and 24. ⁹ Placement estimate; the clock tree
+stage stopped on its budget. ¹⁰ One track on one gcell edge after the
+global route's extra passes; the detailed route ended with no violation.
+¹¹ The 1.0 GHz grade's figures; those of releases 1.0 to 1.3 equal those
+of runs 18, 20, 24 and 29.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -79,7 +90,12 @@ finding D3 on release 1.2's routed database, in the working folder: run
 by a full disk in ``drc``, run 26 passed every check but ``record``, run
 27 was killed for want of memory beside a CI run, and run 28 recorded the
 figures. Run 29 signed off all four releases from a clean clone of commit
-e8b8d79.
+e8b8d79. Runs 30 to 35 made the 1.0 GHz grade in the working folder: runs
+30 to 32 without spares (run 30 stopped on the tree budget, run 32 failed
+``record`` alone), run 33 with the spares (its spare coverage failed),
+run 34 recorded the grade's figures, and run 35 tried the spare
+flip-flops as tree sinks and stopped on the tree budget. Run 36 signed
+off all five releases from a clean clone of commit c4de376.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and
