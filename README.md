@@ -27,7 +27,7 @@ configuration is `signoff/capuchin_mmu_1ghz.toml` with the locked limits.
 Release run 36, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit, rebuilt releases 1.0 to 1.3 (their routed DEFs equal their digests) and the grade (its routed DEF equal to run 34's), ended `SIGNOFF PASS` for all five configurations (`capuchin_mmu` 30 passed, `_eco1`, `_eco2` and `_eco3` 32 each, `capuchin_mmu_1ghz` 30), and every own check of releases 1.0 to 1.3 passed (`runs/12-release-1.4.rst`). Two own checks of the grade fail and are listed in
 `signoff/pending` with their figures: the spare reach on the grade's
 setup margin and the ungated clock leaf of review finding E1 (see Open).
-The pictures above are the routed blocks of release 1.3 (spares in green) and of the grade (run 34's layout, equal to run 36's).
+The pictures above are the routed blocks of release 1.3 (spares in green) and of the grade (run 34's layout, equal to run 36's). The commits after c4de376 add only documents, run records, the tools' step table and the grade's picture with its make rule.
 
 Release 1.3 is commit e8b8d79, signed off by run 29
 (`runs/11-release-1.3.rst`), release 1.2 is commit be056d0, signed off by
