@@ -1106,25 +1106,34 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # so: $(call ci_passed,NAME)
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
-# Bench checks of releases 1.0, 1.1 and 1.3 first (release 1.2 has 1.1's
-# RTL and testbench), then the flow through placement with its checks,
-# and the 1.0 GHz grade's flow through placement with its own.
-# Make stops at the first step that fails, before that step is listed.
+# Three parts run side by side once the patched sources are written: the
+# bench checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL and
+# testbench) with release 1.3's documents, release 1.0's flow through
+# placement with its checks, and the 1.0 GHz grade's flow through
+# placement with its own. Within a part make stops at the first step that
+# fails, before that step is listed, and make ci fails when a part fails.
+.PHONY: ci ci-benches ci-flow ci-grade
+
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
 	@rm -f $(CI_PASSED)
+	$(MAKE) eco-sources fix-sources
+	$(MAKE) -j3 --output-sync=line ci-benches ci-flow ci-grade
+	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
+
+ci-benches:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	@$(call ci_passed,bench checks)
-	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_$(ECO)
 	@$(call ci_passed,bench checks of release 1.1)
 	$(SIGNOFF) validate signoff/$(DESIGN)_$(SPARE).toml
 	@$(call ci_passed,configuration of release 1.2)
-	$(MAKE) fix-sources
 	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml --only $(CI_CHECKS),faults --out $(BUILD)/signoff/ci_$(FIX)
 	@$(call ci_passed,bench checks and planted faults of release 1.3)
 	$(MAKE) fix-rules
 	@$(call ci_passed,rules of release 1.3 in the documents)
+
+ci-flow:
 	$(MAKE) place
 	@$(call ci_passed,placement)
 	$(MAKE) check-placed
@@ -1141,9 +1150,10 @@ ci:
 	@$(call ci_passed,equivalence)
 	$(MAKE) early
 	@$(call ci_passed,early sign-off)
+
+ci-grade:
 	$(MAKE) grade-ci
 	@$(call ci_passed,1.0 GHz grade through placement with its checks and equivalence and early sign-off)
-	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 clean:
 	rm -rf $(BUILD)/*
