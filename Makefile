@@ -82,6 +82,11 @@ $(BUILD)/place/%.figures: $(BUILD)/place/placed.odb flow/report.tcl $(SDC_DIR)/%
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
 
+# A stage's DEF is written beside its database and read by the checks, so
+# make must never delete it as an intermediate of a picture (it did so
+# when make ci ran its parts side by side)
+.PRECIOUS: $(BUILD)/%.def
+
 $(BUILD)/place/placed.v: $(BUILD)/place/placed.odb ;
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
