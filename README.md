@@ -27,7 +27,7 @@ configuration is `signoff/capuchin_mmu_1ghz.toml` with the locked limits.
 Release run 36, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit, rebuilt releases 1.0 to 1.3 (their routed DEFs equal their digests) and the grade (its routed DEF equal to run 34's), ended `SIGNOFF PASS` for all five configurations (`capuchin_mmu` 30 passed, `_eco1`, `_eco2` and `_eco3` 32 each, `capuchin_mmu_1ghz` 30), and every own check of releases 1.0 to 1.3 passed (`runs/12-release-1.4.rst`). Two own checks of the grade fail and are listed in
 `signoff/pending` with their figures: the spare reach on the grade's
 setup margin and the ungated clock leaf of review finding E1 (see Open).
-The pictures above are the routed blocks of release 1.3 (spares in green) and of the grade (run 34's layout, equal to run 36's). The commits after c4de376 add only documents, run records, the tools' step table and the grade's picture with its make rule.
+The pictures above are the routed blocks of release 1.3 (spares in green) and of the grade (run 34's layout, equal to run 36's). The commits after c4de376 add documents, run records, the tools' step table, the grade's picture with its make rule, and make ci's three parts run side by side with the stage DEFs kept from deletion; none changes a stage, a constraint or a sign-off configuration.
 
 Release 1.3 is commit e8b8d79, signed off by run 29
 (`runs/11-release-1.3.rst`), release 1.2 is commit be056d0, signed off by
@@ -136,7 +136,7 @@ needed tool: it judges the block and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 20 minutes 41 seconds on a clean clone of commit 8b176d4, beside a sign-off run |
+| `make ci` | the test command of continuous integration, in three parts side by side after the patched sources are written; by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 16 minutes 17 seconds on a clean clone of commit d3f20fa, alone on the machine (25 minutes with the parts one after the other) |
 | `make layout` | every stage of release 1.0 from synthesis to the routed GDS, about 3 minutes on 8 threads |
 | `make views` | the hand-off views of release 1.0 under `build/views/` |
 | `make eco-layout`, `make eco-views` | release 1.1: the patched sources, their synthesis, the ECO stage on release 1.0's routed database, its GDS, and its views under `build/eco1/views/` |
