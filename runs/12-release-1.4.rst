@@ -225,3 +225,25 @@ cells (SLVT 7.6% against 1.9%, 33 µm² more cell area) and won back about
 in release 1.3.
 Power rises by 11%, close to the 11% rise in frequency, since most of it
 is the macros'. Hold is 2.4 ps thinner at FF.
+
+7 Continuous integration
+========================
+
+``.ci/run`` was run on clean clones of four commits with an empty home
+folder.
+
+* Commit 8b176d4, the grade's steps at the end of ``make ci``: 14 steps
+  passed in 20 minutes 41 seconds, beside a sign-off run.
+* Commit b373f09, the same steps alone: 25 minutes 4 seconds, over the aim
+  of about 20 minutes. Fix: the bench checks, release 1.0's flow and the
+  grade's flow run as three parts side by side once the patched sources
+  are written (commit 70a1e94).
+* Commit 70a1e94 failed after 15 minutes 30 seconds: ``check-placed`` of
+  release 1.0 and of the grade found no placed DEF::
+
+      rm build/place/placed.def
+      FAIL   check_placed: PLACED_DEF names no readable DEF
+
+  Make had deleted the DEF as an intermediate of the placement picture.
+  Fix: stage DEFs are precious (commit d3f20fa).
+* Commit d3f20fa: 14 steps passed in 16 minutes 17 seconds.
