@@ -26,3 +26,23 @@ set tree_options        {-apply_ndr half -max_skew 40}
 # far-flung sinks raised the tree's insertion from 289.2 to 327.7 ps, over
 # its 320 ps budget, and the clock tree stage stopped (run 35).
 set spare_flop_clock    tie
+
+# ------------------------------------------------------------------
+# Setup margin
+# ------------------------------------------------------------------
+
+# The spare reach of specification 8.12.1 rests on the block's setup
+# margin: a spare 33.5 um away costs 108.6 ps at SS with the derate and
+# the detours. At release 1.0's repair target of 0 ps the grade signed
+# off at +68.1 ps (run 34), a reach of about 17 um, with 140 endpoints
+# under 110 ps. The repair after the tree and on global routes therefore
+# aims at 120 ps, and the repair on the routed block at 110 ps; the flow's
+# timer read 11 to 14 ps less than sign-off's in runs 34 and 37. The
+# placement keeps a target of 0 ps: aimed at 120 ps before the tree, its
+# estimate found 2,827 endpoints short and swapped 17,959 cells to SLVT
+# (run 37, 29.3% of the cells against 24.1% with the target after the
+# tree alone), for 4.8 ps more in the flow's timer on the routed block.
+set place_setup_margin  0
+set setup_margin        120
+set route_setup_margin  120
+set eco_setup_margin    110

@@ -20,7 +20,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

@@ -216,7 +216,7 @@ set scan_output_buffer  BUFx2_ASAP7_75t_L
 # ==================================================================
 
 set place_density       0.60
-set setup_margin        0
+set place_setup_margin  0
 
 # Bank logic in the street and the channel ends, percent of the rows
 set bank_logic_density  60
@@ -246,6 +246,8 @@ set macro_clock_offset_limit 30
 set clock_delay_buffer  BUFx4_ASAP7_75t_L
 set clock_delay_limit   24
 
+# Setup repair target after the tree
+set setup_margin        0
 set hold_margin         5
 
 # ==================================================================
