@@ -27,18 +27,18 @@ capuchin_mmu_1ghz,bench_cycles,34533
 capuchin_mmu_1ghz,bench_erat_hit_latency,3
 capuchin_mmu_1ghz,bench_lookups_per_kcycle,2000
 capuchin_mmu_1ghz,bench_lpid_sweep_cycles,260
-capuchin_mmu_1ghz,cell_area_um2,10271.3
+capuchin_mmu_1ghz,cell_area_um2,10436.5
 capuchin_mmu_1ghz,core_area_um2,59357.9
 capuchin_mmu_1ghz,die_area_um2,61524.9
 capuchin_mmu_1ghz,excepted_endpoints,0
 capuchin_mmu_1ghz,exceptions,1
-capuchin_mmu_1ghz,hold_slack_ns,0.005152
+capuchin_mmu_1ghz,hold_slack_ns,0.006625
 capuchin_mmu_1ghz,period_ns,1
-capuchin_mmu_1ghz,power_mw,127.667
-capuchin_mmu_1ghz,setup_slack_ns,0.068069
+capuchin_mmu_1ghz,power_mw,127.9
+capuchin_mmu_1ghz,setup_slack_ns,0.126831
 capuchin_mmu_1ghz,synth_cells,50539
 capuchin_mmu_1ghz,timed_endpoints,74167
-capuchin_mmu_1ghz,wire_length_um,828961
+capuchin_mmu_1ghz,wire_length_um,829696
 capuchin_mmu_eco1,bench_bank0_miss_latency,7
 capuchin_mmu_eco1,bench_bank1_miss_latency,7
 capuchin_mmu_eco1,bench_bank2_miss_latency,7
