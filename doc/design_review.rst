@@ -329,69 +329,71 @@ and passed every own check.
 |     | from the plan.                       |          | spares, and the stage fails on       |                         |                          |
 |     |                                      |          | another pick.                        |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G1  | The grade's spare reach check is     | High     | The miss stands in signoff/pending   | make grade-checks,      | open, listed (run 36)    |
-|     | planned to fail, so the grade cannot |          | with its figure and cause, and make  | signoff/pending         |                          |
-|     | count as signed off by its own       |          | grade-checks prints it as a listed   |                         |                          |
-|     | checks.                              |          | miss, not as a pass. A spare fit     |                         |                          |
+| G1  | The grade's spare reach check is     | High     | The check failed in run 36 and stood | make grade-spare-reach  | fixed; passed in run 38  |
+|     | planned to fail, so the grade cannot |          | in signoff/pending. The grade's      | on run 38's margin      | at +126.8 ps             |
+|     | count as signed off by its own       |          | repair now aims at 120 ps after the  |                         |                          |
+|     | checks.                              |          | tree (8.7.1, revision), so its sign- |                         |                          |
+|     |                                      |          | off margin covers the 33.5 um reach, |                         |                          |
+|     |                                      |          | and the row is removed. A spare fit  |                         |                          |
 |     |                                      |          | that weighs each path's own slack is |                         |                          |
 |     |                                      |          | not written.                         |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G2  | On run 31's +38.4 ps the reach is    | High     | 8.7.1 gives the reach by margin,     | make grade-spare-reach  | fixed in the documents;  |
-|     | about 5 um, no more than a cluster's |          | names a base-layer change as the     | on the sign-off margin  | the reach miss is G1's   |
-|     | spread; resizing is no metal-only    |          | fallback and states the D3 case.     |                         |                          |
+|     | about 5 um, no more than a cluster's |          | names a base-layer change as the     | on the sign-off margin  | the reach passed in run  |
+|     | spread; resizing is no metal-only    |          | fallback and states the D3 case.     |                         | 38                       |
 |     | fix; release 1.3's D3 fix would not  |          |                                      |                         |                          |
 |     | fit at 1,000 ps.                     |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G3  | E1 stays open although the grade's   | High     | Tried in run 35: spare flip-flops on | make grade-spare-       | open, listed with its    |
-|     | spares go in before the tree, which  |          | ungated clk nets raised the          | leaves; run 35          | worst distance (run 36)  |
-|     | could take the spare flip-flops as   |          | insertion from 289.2 to 327.7 ps,    |                         |                          |
+|     | spares go in before the tree, which  |          | ungated clk nets raised the          | leaves; run 35          | worst distance (runs 36  |
+|     | could take the spare flip-flops as   |          | insertion from 289.2 to 327.7 ps,    |                         | and 38)                  |
 |     | sinks.                               |          | over the 320 ps budget, so they stay |                         |                          |
 |     |                                      |          | tied. Cluster moves leave 16 of 68   |                         |                          |
 |     |                                      |          | clusters beyond 33.5 um, worst 86.3  |                         |                          |
 |     |                                      |          | um.                                  |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G4  | The bank read's budget is 0.4 ps on  | Medium   | 8.7.1 states the SS access that the  | slack and bench goals   | passed in run 34, +68.1  |
+| G4  | The bank read's budget is 0.4 ps on  | Medium   | 8.7.1 states the SS access that the  | slack and bench goals   | passed in run 38, +126.8 |
 |     | a typical-only macro view, with no   |          | measured slack covers and that the   | of the grade's sign-off | ps worst path; estimate  |
 |     | fallback named.                      |          | fallback is an RTL change under      |                         |                          |
 |     |                                      |          | eco/.                                |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G5  | Budgets of 0.4 to 35.3 ps are        | Low      | 8.7.1 calls the budgets projections  | slack of the grade's    | fixed in the documents;  |
-|     | smaller than the 40 ps skew bound,   |          | of release 1.3's tree; the grade's   | sign-off                | passed in run 34         |
+|     | smaller than the 40 ps skew bound,   |          | of release 1.3's tree; the grade's   | sign-off                | passed in runs 34 and 38 |
 |     | and three stages came in below       |          | sign-off slack decides.              |                         |                          |
 |     | budget in run 31.                    |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G6  | Run 31's worst path (+38.4 ps) is    | Low      | The run record names the grade's     | slack of run 34         | fixed in the records     |
+| G6  | Run 31's worst path (+38.4 ps) is    | Low      | The run records name the grade's     | slack of runs 34 and 38 | fixed in the records     |
 |     | not named.                           |          | worst path at sign-off,              |                         |                          |
-|     |                                      |          | u_miss0.state[1] to                  |                         |                          |
-|     |                                      |          | u_slb.g_port[0].data[9], a miss      |                         |                          |
-|     |                                      |          | controller to the SLB match.         |                         |                          |
+|     |                                      |          | u_miss0.state[1] to the SLB match    |                         |                          |
+|     |                                      |          | register u_slb.g_port[0].data[9]     |                         |                          |
+|     |                                      |          | (run 34) or data[15] (run 38).       |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G7  | The spread of arrivals could grow    | Low      | Sign-off holds the port registers    | clocks check, run 34    | passed, port skew 16.2   |
+| G7  | The spread of arrivals could grow    | Low      | Sign-off holds the port registers    | clocks check, run 38    | passed, port skew 15.7   |
 |     | past 45 ps from the tree stage to    |          | within 50 ps of their mean at this   |                         | ps at SS                 |
 |     | sign-off.                            |          | period.                              |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G8  | The clock settings were described    | Low      | 8.7.1 names the skew bound as the    | the tree stage's budget | fixed; -12.8 ps in run   |
-|     | inconsistently, and the macro clock  |          | only clock setting that differs; the | check                   | 34                       |
+| G8  | The clock settings were described    | Low      | 8.7.1 names the skew bound as the    | the tree stage's budget | fixed; -12.8 ps in runs  |
+|     | inconsistently, and the macro clock  |          | only clock setting that differs; the | check                   | 34 and 38                |
 |     | pin offset was not followed.         |          | tree stage reports the macro pin     |                         |                          |
 |     |                                      |          | offset against its 30 ps budget.     |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G9  | The aclk root chain was matched to a | Low      | Sign-off times the paths between clk | slack and clocks of run | passed; aclk 292.7 ps    |
-|     | shorter clk insertion, which puts    |          | and aclk at SS and FF.               | 34                      | against clk 285.1 ps at  |
+| G9  | The aclk root chain was matched to a | Low      | Sign-off times the paths between clk | slack and clocks of run | passed; aclk 292.8 ps    |
+|     | shorter clk insertion, which puts    |          | and aclk at SS and FF.               | 38                      | against clk 284.9 ps at  |
 |     | hold at FF between the clocks at     |          |                                      |                         | SS                       |
 |     | risk.                                |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G10 | The plan quoted the IR limit as 2%;  | Low      | Corrected in 8.7.1, with the         | ir check, run 34        | passed, 0.90% on VSS, an |
-|     | the block's share is 1.5%.           |          | estimate scaled to about 0.91%.      |                         | estimate                 |
+| G10 | The plan quoted the IR limit as 2%;  | Low      | Corrected in 8.7.1, with the         | ir check, runs 34 and   | passed, 0.90% on VSS, an |
+|     | the block's share is 1.5%.           |          | estimate scaled to about 0.91%.      | 38                      | estimate                 |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G11 | The scan and catch-all ports had no  | Low      | Sign-off times every port in both    | slack, constrained and  | passed                   |
-|     | measured slack at 467 ps.            |          | modes with the grade's budgets.      | sdc checks, run 34      |                          |
+|     | measured slack at 467 ps.            |          | modes with the grade's budgets.      | sdc checks, run 38      |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G12 | The trial had no spares and no sign- | Low      | The grade was run with its spares    | hold at FF of run 34    | passed, +5.2 ps at FF    |
+| G12 | The trial had no spares and no sign- | Low      | The grade was run with its spares    | hold at FF of run 38    | passed, +6.6 ps at FF    |
 |     | off figures for hold at FF, and the  |          | through sign-off; the citation is    |                         |                          |
 |     | 5 ps hold margin was cited to the    |          | 8.11.                                |                         |                          |
 |     | wrong section.                       |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G13 | The M8/M9 strap decision was argued  | Note     | The reason is the abstract: moving   | make grade-pin-order    | passed in run 34         |
+| G13 | The M8/M9 strap decision was argued  | Note     | The reason is the abstract: moving   | make grade-pin-order    | passed in runs 34 and 38 |
 |     | from the floorplan check, which      |          | the M9 straps moves every M9 supply  | (abstract equal to      |                          |
 |     | covers M5 to M7 only.                |          | pin.                                 | release 1.0's)          |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+

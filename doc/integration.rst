@@ -765,25 +765,26 @@ own; release 1.3's views do not describe it.
 
 * Clocks: ``clk`` at 1.000 ns and ``aclk`` at 2.000 ns, ``clk`` divided by
   two, synchronous as before. The mean insertion at the registers is
-  285.1 ps for ``clk`` and 292.7 ps for ``aclk`` at SS, 212.7 and 217.8
-  ps at TT and 171.6 and 173.4 ps at FF (sign-off run 34). The port
-  registers of ``clk`` lie within 16.2 ps of their mean at SS.
+  284.9 ps for ``clk`` and 292.8 ps for ``aclk`` at SS, 212.5 and 217.8
+  ps at TT and 171.5 and 173.4 ps at FF (sign-off run 38). The port
+  registers of ``clk`` lie within 15.7 ps of their mean at SS.
 * Port budgets: the external delays stay those of section 8 (445, 500,
   610 and 1,110 ps), so the block keeps 522 ps inside for the load-store
   ports, 467 ps for the maintenance ports, ``rst_n`` and the scan ports,
   357 ps for the walker ports and 857 ps for the AXI ports. The worst
-  input and output slacks at SS in the flow's timer are ``wk_rsp_valid``
-  +77.9 ps and ``wk_req_valid`` +124.1 ps (run 34).
+  input and output slacks at SS in the flow's timer are
+  ``wk_rsp_entry[45]`` +125.6 ps and ``wk_req_valid`` +159.6 ps (run 38).
 * Liberty: ``capuchin_mmu_func_slow.lib``, ``_typ`` and ``_fast`` and the
   ``shift`` ones, timed at 1,000 and 2,000 ps; every port agrees with the
-  routed block within 0.86 ps in both modes at the three corners (``make
+  routed block within 0.89 ps in both modes at the three corners (``make
   grade-check-views``). The SDC files and the SPEF are the grade's.
-* Power: 127.7 mW at TT on the bench's workload at 1.0 GHz, against 114.8
+* Power: 127.9 mW at TT on the bench's workload at 1.0 GHz, against 114.8
   mW for release 1.3 at 900 MHz, an estimate on typical-only macro views.
   The static IR drop is 0.90% on VSS and 0.73% on VDD with the macros at
-  3.34 and 0.45 mW, an estimate, within the block's share of 1.5%.
-* Hold: +5.2 ps at FF at worst, at ``ls0_req_ea[47]``, thinner than
-  release 1.3's +7.6 ps.
+  3.34 and 0.45 mW, an estimate, within the block's share of 1.5%
+  (run 38). SLVT cells make up 24.7% of the logic cells.
+* Hold: +6.6 ps at FF at worst, on the write data of
+  ``u_bank2.u_way3.u_ram``, thinner than release 1.3's +7.6 ps (run 38).
 
 15 Not checked
 ==============

@@ -501,8 +501,11 @@ Against release 1.3's limits the grade changes only the periods, the
 catch-all port budget (0.500 ns, half the period) and the macro power for
 IR analysis (3.34 and 0.45 mW). The external delays of the ports stay
 445, 500, 610 and 1,110 ps, so the time left inside the block shrinks by
-111 ps. Its settings differ from release 1.0's in the clock period and
-the tree builder's skew bound of 40 ps. The RTL is release 1.3's without
+111 ps. Its settings differ from release 1.0's in the clock period, the
+tree builder's skew bound of 40 ps and the setup targets of its repairs:
+120 ps after the clock tree and on global routes and 110 ps on the routed
+block, so that its setup margin covers the spare reach of specification
+8.12.1 (8.7.1, revision; run record 13). The RTL is release 1.3's without
 change: no path of the grade needed an RTL patch. The spare cells of
 release 1.2 (68 clusters, 1,836 cells, the same names) are placed ahead of
 the legal placement, and the spare flip-flops' clocks stay tied.
@@ -510,49 +513,39 @@ the legal placement, and the spare flip-flops' clocks stay tied.
 8.2 Sign-off
 ------------
 
-Run 36, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
-commit c4de376, rebuilt releases 1.0 to 1.3 and the grade and signed off
-all five configurations with the release bars.
+Run 38, in the working folder on commit 432526b, signed off the grade and
+recorded its figures (``SIGNOFF PASS capuchin_mmu_1ghz: 29 passed``). The
+release run of release 1.4 is ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of its commit with the lock beside it, which rebuilds releases
+1.0 to 1.3 and the grade and signs off all five configurations with the
+release bars (run record 13, section 5).
 
-::
-
-    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
-    levels, faults
-    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
-    levels
-    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
-    levels
-    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
-    levels
-    SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
-    antenna, levels, faults
-
-The grade's own checks followed: scan shift through its 16 chains, the
+The grade's own checks follow it: scan shift through its 16 chains, the
 four-state reset check on release 1.3's RTL and on the grade's netlist,
 the placement, floorplan and scan rules on its routed DEF, the SLVT share,
 the cell count, the pin order and abstract against release 1.0's, the
-views' checks with its timing models timed at 1,000 and 2,000 ps, and the
-spare coverage. Two own checks fail and stand in ``signoff/pending`` with
-their figures (section 8.4).
+views' checks with its timing models timed at 1,000 and 2,000 ps, the
+spare coverage and the spare reach. One own check fails and stands in
+``signoff/pending`` with its figures (section 8.4).
 
 8.3 Targets
 -----------
 
 ========================  ==========================  =========================  =============================
-Target                    Limit                       Release 1.3, run 29        1.0 GHz grade, run 36
+Target                    Limit                       Release 1.3, run 29        1.0 GHz grade, run 38
 ========================  ==========================  =========================  =============================
-Core clock at SS          1.111 ns / 1.000 ns         setup slack +109.5 ps      setup slack +68.1 ps
-Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +5.2 ps
+Core clock at SS          1.111 ns / 1.000 ns         setup slack +109.5 ps      setup slack +126.8 ps
+Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +6.6 ps
 AXI clock                 2.222 ns / 2.000 ns         met                        met
-Port skew, ``clk``, SS    50 ps                       17.6 ps                    16.2 ps
-SLVT share                at most 32% of cells        1.9%                       7.6% of the logic cells
+Port skew, ``clk``, SS    50 ps                       17.6 ps                    15.7 ps
+SLVT share                at most 32% of cells        1.9%                       24.7% of the logic cells
 Static IR drop            1.5% (block's share)        0.82%, estimate            0.90%, estimate
-Power at TT               none (estimate)             114.8 mW                   127.7 mW
+Power at TT               none (estimate)             114.8 mW                   127.9 mW
 Latency, throughput       3, 9 cycles; 1,990 / 1,000  3, 7; 2,000                3, 7; 2,000
 Die                       at most 61,525 µm²          61,524.9 µm²               61,524.9 µm², same outline
 Pin order                 release 1.0's               equal                      equal (``make grade-pin-order``)
 Spare coverage            33.5 µm                     33.34 µm                   32.75 µm
-Spare reach               on the setup margin         met at +109.5 ps           missed, listed (8.4)
+Spare reach               on the setup margin         met at +109.5 ps           met at +126.8 ps (108.6 ps)
 Ungated leaf per cluster  33.5 µm (review E1)         23 of 68 beyond, listed    16 of 68 beyond, listed
 ========================  ==========================  =========================  =============================
 
@@ -562,17 +555,15 @@ Ungated leaf per cluster  33.5 µm (review E1)         23 of 68 beyond, listed  
 The limits of section 7.4 hold for the grade, and the items below are
 added.
 
-* Spare reach: on the grade's margin of +68.1 ps a spare 33.5 µm away adds
-  108.6 ps by the rule of specification 8.12.1, so the margin's reach is
-  about 17 µm. A fix by spares on a path with less than about 109 ps of
-  setup slack needs a nearer cluster, or a change of the base layers.
-  Listed in ``signoff/pending`` (``grade-checks:grade-spare-reach``).
 * Review finding E1: 16 of the 68 clusters have no ungated ``clk`` leaf
   within 33.5 µm, at worst 86.3 µm (``spare_c30``). Clocking the spare
   flip-flops from the tree put the tree over its insertion budget (run
   35). Listed in ``signoff/pending`` (``grade-checks:grade-spare-leaves``).
-* Hold at FF is +5.2 ps at worst, on ``ls0_req_ea[47]``, thinner than
-  release 1.3's +7.6 ps.
+* SLVT cells make up 24.7% of the logic cells, within the 32% allowed,
+  spent on the setup margin that the spare reach needs. The spares
+  themselves are LVT, as in release 1.2.
+* Hold at FF is +6.6 ps at worst, on the write data of
+  ``u_bank2.u_way3.u_ram``, thinner than release 1.3's +7.6 ps.
 * The bank read and every path through the macros rest on typical-only
   macro views with a 10% derate, so their slack is an estimate.
 * The grade meets 900 MHz as well; it has its own views and Liberty,

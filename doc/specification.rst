@@ -1149,7 +1149,9 @@ walker's inputs. They are closed with the means below, in this order.
   SLVT libraries, as for release 1.0 and with the same cells excluded, so
   the short paths take SLVT cells. Repair after the clock tree and after
   routing may swap more. The planned SLVT share is under 10% of the
-  cells, against the limit of 32%.
+  cells, against the limit of 32%. Revised after release run 36: the
+  repair targets that give the spare reach (below) raise the share to
+  24.7% of the logic cells (run 38), within the limit.
 * Sizing. The repair of each stage sizes the cells of the short paths, at
   both corners from the clock tree on.
 * Placement. The die, the macro places, the bank street and channels and
@@ -1257,6 +1259,27 @@ layers, since a metal-only fix cannot resize a cell (section 8.12).
 Release 1.3's own fix of D3 (section 8.13.2), on a net with +144.7 ps at
 1,111 ps, would have about +34 ps at 1,000 ps, less than its spare 13.1
 µm away costs by this rule.
+
+Revision after release run 36. The grade signed off at +68.1 ps (run
+34), and the reach check failed as planned. The rule turns on the
+margin, not on the grid, and at sign-off only 140 endpoints had less
+than 110 ps: 108 of them the SLB matches from the miss controllers, 25
+in the ERAT, 5 in the walker and 2 more. A grid for a 17 µm reach would
+need at least about 115 clusters, some 3,100 spare and tie cells against
+1,836, so the grade raises its margin instead. Its repair after the clock tree
+and on global routes aims at 120 ps of setup slack, and its repair on
+the routed block at 110 ps, the 108.6 ps that the 33.5 µm reach costs
+and the 11 to 14 ps by which the flow's timer read below sign-off's;
+the placement keeps release 1.0's target of 0 ps, since aimed at 120 ps
+before the tree its estimate found 2,827 endpoints short and swapped
+17,959 cells to SLVT (run 37). Run 38 signed off at +126.8 ps, where a
+spare 33.5 µm away fits, so the 68 clusters and the grid of section 8.12
+give the grade the reach of section 8.12.1, and ``make
+grade-spare-reach`` passes. Every path of the grade now has at least
+that margin, so the D3 projection above no longer applies. The price is
+the SLVT share, 24.7% of the logic cells against 7.6% in run 34 (limit
+32%), and 1,894 more logic cells; power at TT moved from 127.7 to 127.9
+mW, since SLVT leakage is small at TT.
 
 The grade keeps release 1.0's M8 and M9 straps of section 8.5, at an
 offset of 4.0 µm. The straps lie above M7 and do not block the macros'

@@ -162,6 +162,9 @@ misses:
   of 68, 86.3 µm) and the spare flip-flops as tree sinks (run 35: the
   tree over its budget).
 
+The spare reach was closed later by a larger setup margin (runs 37 and
+38, run record 13).
+
 5 Release run
 =============
 

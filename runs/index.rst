@@ -53,6 +53,8 @@ last column.
 34  sign-off            ea2dc02      +68.1      0        +5.2       1¹⁰       0        10,271       ``12-release-1.4.rst``
 35  clock tree          fa4b799      —          —        —          —         —        —            ``12-release-1.4.rst``
 36  release, all five   c4de376      +68.1¹¹    0        +5.2¹¹     1¹¹       0        10,271¹¹     ``12-release-1.4.rst``
+37  ECO and GDS         432526b¹     +115.8¹²   0        +6.7¹²     3         0        10,420¹²     ``13-grade-margin.rst``
+38  sign-off            432526b      +126.8     0        +6.6       3         0        10,436       ``13-grade-margin.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -67,7 +69,8 @@ equal those of runs 18, 20 and 24. ⁹ Placement estimate; the clock tree
 stage stopped on its budget. ¹⁰ One track on one gcell edge after the
 global route's extra passes; the detailed route ended with no violation.
 ¹¹ The 1.0 GHz grade's figures; those of releases 1.0 to 1.3 equal those
-of runs 18, 20, 24 and 29.
+of runs 18, 20, 24 and 29. ¹² Trial b of three, in the flow's timer on
+the routed block; trials a and c are in the record.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -95,7 +98,11 @@ e8b8d79. Runs 30 to 35 made the 1.0 GHz grade in the working folder: runs
 ``record`` alone), run 33 with the spares (its spare coverage failed),
 run 34 recorded the grade's figures, and run 35 tried the spare
 flip-flops as tree sinks and stopped on the tree budget. Run 36 signed
-off all five releases from a clean clone of commit c4de376.
+off all five releases from a clean clone of commit c4de376, with the
+grade's spare reach failing as a listed miss. Runs 37 and 38 raised the
+grade's setup margin for that reach in the working folder: run 37 was
+three trials of the repair targets, and run 38 recorded the grade's
+figures.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and
