@@ -28,7 +28,10 @@ with the requirements and the specification alone, which worked the
 logic, the connections, the masks and the timing of the change. G1 to
 G14 came from a review of the plan of the 1.0 GHz grade (specification,
 section 8.7.1), given with the requirements and the specification alone,
-which checked it against the budgets and the corners. The fixes
+which checked it against the budgets and the corners, and G15 to G21
+from a review of that plan's revision after release run 36 (the setup
+margin for the spare reach), given with the requirements, the
+specification, the grade's settings and its run records. The fixes
 below are part of the Capuchin-MMU specification, and the numbers in
 parentheses are its sections, or sections of the Capuchin-MMU interface or
 integration notes where marked.
@@ -331,12 +334,14 @@ and passed every own check.
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G1  | The grade's spare reach check is     | High     | The check failed in run 36 and stood | make grade-spare-reach  | fixed; passed in run 38  |
 |     | planned to fail, so the grade cannot |          | in signoff/pending. The grade's      | on run 38's margin      | at +126.8 ps             |
-|     | count as signed off by its own       |          | repair now aims at 120 ps after the  |                         |                          |
-|     | checks.                              |          | tree (8.7.1, revision), so its sign- |                         |                          |
-|     |                                      |          | off margin covers the 33.5 um reach, |                         |                          |
-|     |                                      |          | and the row is removed. A spare fit  |                         |                          |
-|     |                                      |          | that weighs each path's own slack is |                         |                          |
-|     |                                      |          | not written.                         |                         |                          |
+|     | count as signed off by its own       |          | repairs now aim at 120 ps after the  |                         |                          |
+|     | checks.                              |          | tree and on global routes and 110 ps |                         |                          |
+|     |                                      |          | on the routed block (8.7.1,          |                         |                          |
+|     |                                      |          | revision), so its sign-off margin    |                         |                          |
+|     |                                      |          | covers the 33.5 um reach, and the    |                         |                          |
+|     |                                      |          | row is removed. A spare fit that     |                         |                          |
+|     |                                      |          | weighs each path's own slack is not  |                         |                          |
+|     |                                      |          | written.                             |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G2  | On run 31's +38.4 ps the reach is    | High     | 8.7.1 gives the reach by margin,     | make grade-spare-reach  | fixed in the documents;  |
 |     | about 5 um, no more than a cluster's |          | names a base-layer change as the     | on the sign-off margin  | the reach passed in run  |
@@ -352,10 +357,10 @@ and passed every own check.
 |     |                                      |          | clusters beyond 33.5 um, worst 86.3  |                         |                          |
 |     |                                      |          | um.                                  |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G4  | The bank read's budget is 0.4 ps on  | Medium   | 8.7.1 states the SS access that the  | slack and bench goals   | passed in run 38, +126.8 |
-|     | a typical-only macro view, with no   |          | measured slack covers and that the   | of the grade's sign-off | ps worst path; estimate  |
-|     | fallback named.                      |          | fallback is an RTL change under      |                         |                          |
-|     |                                      |          | eco/.                                |                         |                          |
+| G4  | The bank read's budget is 0.4 ps on  | Medium   | 8.7.1 states the SS access that the  | slack of the grade's    | passed in run 38, +188.7 |
+|     | a typical-only macro view, with no   |          | measured slack covers and that the   | sign-off, paths from    | ps from                  |
+|     | fallback named.                      |          | fallback is an RTL change under      | the way macros          | u_bank2.u_way3.u_ram;    |
+|     |                                      |          | eco/.                                |                         | estimate                 |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G5  | Budgets of 0.4 to 35.3 ps are        | Low      | 8.7.1 calls the budgets projections  | slack of the grade's    | fixed in the documents;  |
 |     | smaller than the 40 ps skew bound,   |          | of release 1.3's tree; the grade's   | sign-off                | passed in runs 34 and 38 |
@@ -401,6 +406,49 @@ and passed every own check.
 |     | the requirements, and the plan named |          | sign-off configuration, views target | grade-views             |                          |
 |     | no limits file, views or README row  |          | and README targets; it meets 900 MHz |                         |                          |
 |     | for it.                              |          | as well.                             |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G15 | The reach rule times one spare in    | Medium   | The revision states the one-spare    | make grade-spare-reach  | open: no timed fit of a  |
+|     | series; a fix of two spares in       |          | scope and sends a two-spare fix to a | (one spare)             | two-spare fix on the     |
+|     | series at 33.5 um may exceed the     |          | nearer cluster or a path with more   |                         | grade                    |
+|     | margin, and the revision's claim     |          | slack (8.12.1); the D3 net's slack   |                         |                          |
+|     | that the D3 projection no longer     |          | in the grade is stated as not        |                         |                          |
+|     | applied was not timed.               |          | measured. No fit of the 8.12.4 cases |                         |                          |
+|     |                                      |          | is timed on the grade.               |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G16 | The flow's timer reads about 11 ps   | Medium   | The revision and run record 13 give  | make grade-spare-reach; | fixed in the documents;  |
+|     | below sign-off only on the worst     |          | each stage's target and the slack    | record check of the     | passed in run 38         |
+|     | path (under 2 ps on the walker       |          | reached, and name sign-off's margin  | grade's sign-off        |                          |
+|     | inputs), the tree and global-route   |          | as the one that decides. The reach   |                         |                          |
+|     | repairs stopped short of 120 ps, and |          | check reads the recorded margin,     |                         |                          |
+|     | the routed target of 110 ps is 1.4   |          | which the record check holds within  |                         |                          |
+|     | ps over the reach cost.              |          | 2% of each full sign-off's.          |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G17 | The larger SLVT share brought about  | Low      | Recorded in 8.7.1 and run record 13, | hold at FF of run 38    | passed, +6.6 ps at a     |
+|     | 1,100 more hold buffers (3,376), and |          | with the buffers of each stage.      |                         | macro input (an          |
+|     | the hold repair runs under the       |          |                                      |                         | estimate)                |
+|     | raised setup targets.                |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G18 | Nothing shows that 24.7% SLVT is     | Low      | The record gives SLVT cells per      | none run                | open, listed as a        |
+|     | needed, and the records read the     |          | stage and the counts as changes both |                         | weakness                 |
+|     | repair's threshold counts as swaps   |          | ways; power recovery on the routed   |                         |                          |
+|     | to SLVT.                             |          | block and a repair limited to        |                         |                          |
+|     |                                      |          | failing paths are not tried.         |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G19 | Leakage at SS and 100 C, which rises | Note     | Stated in 8.7.1, the release note    | none run                | open, not measured       |
+|     | with SLVT, is not measured; power    |          | and the README.                      |                         |                          |
+|     | and IR are at TT.                    |          |                                      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G20 | The reach check takes the margin     | Low      | The record check of every full sign- | record check of the     | covered; passed in run   |
+|     | from runs/signoff.csv, not from the  |          | off holds the layout's figures       | grade's sign-off        | 38                       |
+|     | sign-off of the layout that it       |          | within 2% of the recorded ones, so   |                         |                          |
+|     | follows.                             |          | the margin read is the layout's      |                         |                          |
+|     |                                      |          | within 2.5 ps, against 18.2 ps of    |                         |                          |
+|     |                                      |          | headroom.                            |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G21 | Figures and statements of the        | Low      | 8.7.1 marks what the revision        | the documents           | fixed in the documents   |
+|     | revision disagree: superseded plan   |          | supersedes; the SLVT share is given  |                         |                          |
+|     | text, SLVT shares on three bases,    |          | of the logic cells (release 1.3:     |                         |                          |
+|     | G1's and G4's cover.                 |          | 2.0%); G1 and G4 corrected.          |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

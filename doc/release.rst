@@ -538,7 +538,7 @@ Core clock at SS          1.111 ns / 1.000 ns         setup slack +109.5 ps     
 Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +6.6 ps
 AXI clock                 2.222 ns / 2.000 ns         met                        met
 Port skew, ``clk``, SS    50 ps                       17.6 ps                    15.7 ps
-SLVT share                at most 32% of cells        1.9%                       24.7% of the logic cells
+SLVT share                at most 32% of cells        2.0% of the logic cells    24.7% of the logic cells
 Static IR drop            1.5% (block's share)        0.82%, estimate            0.90%, estimate
 Power at TT               none (estimate)             114.8 mW                   127.9 mW
 Latency, throughput       3, 9 cycles; 1,990 / 1,000  3, 7; 2,000                3, 7; 2,000
@@ -560,8 +560,13 @@ added.
   flip-flops from the tree put the tree over its insertion budget (run
   35). Listed in ``signoff/pending`` (``grade-checks:grade-spare-leaves``).
 * SLVT cells make up 24.7% of the logic cells, within the 32% allowed,
-  spent on the setup margin that the spare reach needs. The spares
-  themselves are LVT, as in release 1.2.
+  spent on the setup margin that the spare reach needs; it is not shown
+  that all of them are needed (review finding G18). The spares
+  themselves are LVT, as in release 1.2. Leakage at SS and 100 °C is not
+  measured (G19).
+* The reach of specification 8.12.1 times one spare in series. A fix of
+  two spares in series at the full 33.5 µm may exceed the margin and
+  uses a nearer cluster or a path with more slack (G15).
 * Hold at FF is +6.6 ps at worst, on the write data of
   ``u_bank2.u_way3.u_ram``, thinner than release 1.3's +7.6 ps.
 * The bank read and every path through the macros rest on typical-only

@@ -1180,7 +1180,9 @@ walker's inputs. They are closed with the means below, in this order.
   between ``clk`` and ``aclk`` registers are judged by sign-off's hold at
   FF and setup at SS. The macro inputs ask for 50 ps of hold, as
   before. The routed block of run 31 holds 2,272 hold buffers, against
-  2,068 in sign-off run 13.
+  2,068 in sign-off run 13. Revised after release run 36: with the SLVT
+  cells of the raised setup targets below, run 38's routed block holds
+  3,376, and its hold repair runs under those setup targets.
 
 The clock tree keeps release 1.0's insertion, spread and macro pin
 budgets; the grade's settings add only the skew bound. Its figures in the clock tree stage of run 31 are listed
@@ -1253,7 +1255,7 @@ leave free, and one for 10 µm about 660, against 68. The grade therefore
 keeps the 68 clusters and the 33.5 µm grid of section 8.12 for coverage,
 and ``make grade-spare-reach`` checks the 33.5 µm reach against the
 grade's sign-off margin. It is expected to fail, and the miss is listed
-with its figure. A fix by spares on a path with less than about 109 ps
+with its figure (it failed in run 36; the revision below closes it). A fix by spares on a path with less than about 109 ps
 of setup slack needs a nearer cluster, or else a change of the base
 layers, since a metal-only fix cannot resize a cell (section 8.12).
 Release 1.3's own fix of D3 (section 8.13.2), on a net with +144.7 ps at
@@ -1268,18 +1270,27 @@ in the ERAT, 5 in the walker and 2 more. A grid for a 17 µm reach would
 need at least about 115 clusters, some 3,100 spare and tie cells against
 1,836, so the grade raises its margin instead. Its repair after the clock tree
 and on global routes aims at 120 ps of setup slack, and its repair on
-the routed block at 110 ps, the 108.6 ps that the 33.5 µm reach costs
-and the 11 to 14 ps by which the flow's timer read below sign-off's;
-the placement keeps release 1.0's target of 0 ps, since aimed at 120 ps
-before the tree its estimate found 2,827 endpoints short and swapped
-17,959 cells to SLVT (run 37). Run 38 signed off at +126.8 ps, where a
-spare 33.5 µm away fits, so the 68 clusters and the grid of section 8.12
-give the grade the reach of section 8.12.1, and ``make
-grade-spare-reach`` passes. Every path of the grade now has at least
-that margin, so the D3 projection above no longer applies. The price is
-the SLVT share, 24.7% of the logic cells against 7.6% in run 34 (limit
-32%), and 1,894 more logic cells; power at TT moved from 127.7 to 127.9
-mW, since SLVT leakage is small at TT.
+the routed block at 110 ps, above the 108.6 ps that the 33.5 µm reach
+costs. The placement keeps release 1.0's target of 0 ps, since aimed at
+120 ps before the tree its estimate found 2,827 endpoints short, and the
+repair made 17,959 threshold changes there (run 37). In run 38 the
+repairs reached 107.6 ps after the tree and 105.7 ps on global routes in
+the flow's timer, short of their targets, and the routed block's 115.8
+ps needed no repair; on the worst path the flow's timer reads about 11
+ps below sign-off, but on the walker inputs under 2 ps. The margin that
+decides is sign-off's: run 38 signed off at +126.8 ps, where a spare
+33.5 µm away fits, so the 68 clusters and the grid of section 8.12 give
+the grade the reach of section 8.12.1, and ``make grade-spare-reach``
+passes. That rule times one spare in series. A fix of two spares in
+series adds a second gate, which the 18.2 ps left over the single
+spare's 108.6 ps does not always cover, so such a fix
+uses a nearer cluster or a path with more slack, as section 8.12.1
+says; the D3 case above is such a fix, and its net's slack in the grade
+is not measured. The price is the SLVT share, 24.7% of the logic cells
+against 7.6% in run 34 (limit 32%; 2.0% in release 1.3), most of it
+from the repairs after the tree and on global routes, and 1,894 more
+logic cells; power at TT moved from 127.7 to 127.9 mW. Leakage at SS and
+100 °C is higher, and is not measured.
 
 The grade keeps release 1.0's M8 and M9 straps of section 8.5, at an
 offset of 4.0 µm. The straps lie above M7 and do not block the macros'

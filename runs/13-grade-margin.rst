@@ -60,18 +60,22 @@ c       0, 100, 100, 95                         +100.1          26.1%        62,
 ======  ======================================  ==============  ===========  ======
 
 Trial a's placement, timed before the tree on ideal clocks, found 2,827
-endpoints under 120 ps and swapped 17,959 cells to SLVT, where trial b's
-repair after the tree swapped 13,712 and its placement 4,749. Trial c
-aimed 20 ps lower and still ended at 26.1%, so the share follows the
-repair's choice of moves more than its target. A ``signoff run --only
+endpoints under 120 ps and made 17,959 threshold changes, where trial
+b's repair after the tree made 13,712 and its placement 4,749 (the
+repair's counts take changes both ways). Trial c aimed 20 ps lower and
+still ended at 26.1%, so the share follows the repair's choice of moves
+more than its target. A ``signoff run --only
 timing,power`` of trial b gave +126.8 ps setup at SS, +6.6 ps hold at FF
 and 127.9 mW, so trial b's targets were kept: the placement's target
 became a setting of its own (``place_setup_margin``, 0 ps for every
 release), and the grade's settings give 120 ps after the tree and on
 global routes and 110 ps on the routed block (commit 432526b). A
 ``repair_timing -recover_power 100`` with a 120 ps setup margin on trial
-b's tree stage changed no cell (9,410 SLVT of 69,566 before and after),
-so the SLVT cells stay.
+b's tree stage changed no cell (9,410 SLVT instances before and after).
+It ran at the margin that the repair had just driven the paths to, so it
+had nothing to give back; a recovery on the routed block, or a repair
+limited to the failing paths, was not tried, so it is not shown that the
+grade needs all of its SLVT cells.
 
 With those settings, the routed DEFs of releases 1.0 to 1.3 still equal
 their digests (``make check-release-def``, ``check-release-1.1-def``,
@@ -102,6 +106,35 @@ E1::
 
 The clusters stand where run 34 put them (the spare stage runs before the
 repairs), so the coverage (worst 32.75 µm) and E1's figures did not move.
+
+The stages of run 38, from their logs and DEFs (cells without fill, decap
+and tap cells, macros and spares included):
+
+====================  ============  ============  ============  ============
+Stage                 Target (ps)   Reached,      SLVT cells    Hold buffers
+                                    flow (ps)
+====================  ============  ============  ============  ============
+synthesis             period        —             2,752 of      —
+                                                  50,539
+placement             0             —             1,386 of      0
+                                                  57,757
+clock tree            120           +107.6        9,410 of      1,062
+                                                  61,027
+global route          120           +105.7        15,345 of     3,376
+                                                  64,004
+routed block (ECO)    110           +115.8, no    15,345        3,376
+                                    repair
+====================  ============  ============  ============  ============
+
+The tree and global-route repairs stopped short of their 120 ps target
+(``RSZ-0062``, not all setup violations repaired), and the routed
+block's repair found nothing under its 110 ps target. Most SLVT cells
+came from the repairs after the tree (8,024) and on global routes
+(5,935), and 2,221 of the hold buffers came in one pass on global routes
+right after the setup repair, since SLVT cells are faster at FF as well:
+3,376 in all, against 2,272 in run 31. The hold repair runs under the
+same setup targets, so it gives no delay to an endpoint whose setup
+slack is under them; in run 38 no endpoint misses hold for it.
 The global route ended with an overflow of 3 tracks on 3 gcell edges
 after its extra passes (1 in run 34), which the detailed route cleared
 with 0 violations. The tree's insertion at the tree stage was 289.2 ps
@@ -152,6 +185,12 @@ flip-flops as tree sinks), and eight groups of port buffers lie over 67
 µm from any ungated register. The hold margin of the grade is +6.6 ps at
 FF.
 
+A review of the revision (findings G15 to G21 of the review table) left
+three items open beside it: the reach rule times one spare in series, and
+no fix of two spares in series is timed on the grade (G15); it is not
+shown that the grade needs all of its SLVT cells (G18); and leakage at
+SS and 100 °C is not measured (G19).
+
 5 Release run
 =============
 
@@ -173,7 +212,7 @@ Setup slack, func, SS       +109.5 ps                   +126.8 ps
 Hold slack, FF              +7.6 ps                     +6.6 ps
 Setup slack, shift, SS      +5.37 ns                    +4.67 ns
 Port skew, clk, SS          17.6 ps                     15.7 ps
-SLVT share                  1.9% of the cells           24.7% of the logic cells
+SLVT share, logic cells     2.0%                        24.7%
 Cell area                   10,238 µm²                  10,436 µm²
 Utilization after routing   56.2%                       56.5%
 Synthesized cells           50,482                      50,539

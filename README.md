@@ -19,7 +19,7 @@ and the integration notes in `doc/integration.rst`.
 (`aclk` 2.000 ns) at SS, 0.63 V, 100 C, built anew from release 1.3's RTL
 by the block's own stages in `build/1ghz`, in release 1.0's outline and
 pin order so that it takes the same place in the core floorplan. Its plan
-is section 8.7.1 of the specification (review findings G1 to G14 in
+is section 8.7.1 of the specification (review findings G1 to G21 in
 `doc/design_review.rst`), its constraints are in `constraints/1ghz/`, the
 settings that differ in `flow/grade_1ghz.tcl`, its make targets in
 `grade.mk` and `grade_checks.mk`, and its sign-off configuration is
@@ -67,9 +67,9 @@ release run.
 | Outline | 1.5:1, 52% starting utilization, die area at most 61,525 um2 | 1.499, 52.0% at the floorplan, 61,524.9 um2 | the same outline (`make grade-routed-check-floorplan`), 56.5% after routing | met |
 | Pin edges and order | release 1.0's | equal (`frozen`, `make check-fix-abstract`) | equal, 764 ports, abstract's 766 pins and 30 obstructions (`make grade-pin-order`) | met |
 | Signal layers | M1 to M7, a third of M7 reserved | no signal above M7, four bands open | no signal above M7, four bands open (`routing`, floorplan check) | met |
-| SLVT share | at most 32% of cells | 1.9% of the cells | 24.7% of the logic cells (`make grade-slvt-share`) | met |
+| SLVT share | at most 32% of cells | 2.0% of the logic cells (1.9% with the spares) | 24.7% of the logic cells, 24.0% with the spares (`make grade-slvt-share`) | met |
 | Static IR drop | 2%, of which the block keeps 1.5% | 0.82% worst rail (estimate) | 0.90% worst rail, macros at 3.34/0.45 mW (estimate) | met |
-| Power at TT | none (estimate) | 114.8 mW at 900 MHz | 127.9 mW at 1.0 GHz | reported |
+| Power at TT | none (estimate) | 114.8 mW at 900 MHz | 127.9 mW at 1.0 GHz; leakage at SS not measured | reported |
 | Cell count | about 50,000 | 50,482 synthesized from release 1.3's RTL (`synth_cells`, run 28, equal in run 29), 59,353 placed logic cells and 1,836 spare and tie cells | 50,539 synthesized, 62,148 placed logic cells (`make grade-cell-count`) with 1,836 spare and tie cells | met |
 | Scan | full scan, 16 chains | 13,611 flops in 16 chains; shift simulation passes | the same chains; shift simulation passes (`make grade-scan-shift`) | met |
 | Reset | known outputs from reset | four-state reset check passes | passes on the grade's netlist (`make grade-reset-check`) | met |
@@ -104,7 +104,7 @@ the fix of review finding D3 settled in the pipeline model, its RTL,
 rule and testbench patches, the plan of the metal change with its review
 (findings F1 to F11), the metal fix stage on release 1.2's routed
 database, its views and sign-off; release 1.4, the 1.0 GHz grade with its
-plan and review (findings G1 to G14), constraints, settings, spare stage
+plan and reviews (findings G1 to G21), constraints, settings, spare stage
 ahead of the legal placement, layout, views, own checks and sign-off.
 
 Open: one own check of the 1.0 GHz grade, listed in `signoff/pending`
@@ -122,7 +122,10 @@ Known weaknesses are listed where they arise (`doc/release.rst`,
 inputs of release 1.0), M8 and M9 straps over the macros' pin edges (kept
 in the grade, specification 8.7.1), timing and power that rest on
 typical-only macro views, the grade's SLVT share of 24.7% spent on
-its setup margin, views that no chip top has read, released
+its setup margin with no proof that all of it is needed and its leakage
+at SS not measured (review findings G18 and G19), a spare reach that
+times one spare in series, so that a two-spare fix at the full 33.5 µm
+may not fit the grade's margin (G15), views that no chip top has read, released
 logic that the ECO copies where its cones are too wide to prove equal to
 released nets, 23 spare clusters of releases 1.2 and 1.3 with no ungated
 clock leaf within reach (review finding E1), a refill granted at or
