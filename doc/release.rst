@@ -514,13 +514,29 @@ the legal placement, and the spare flip-flops' clocks stay tied.
 ------------
 
 Run 38, in the working folder on commit 432526b, signed off the grade and
-recorded its figures (``SIGNOFF PASS capuchin_mmu_1ghz: 29 passed``). The
-release run of release 1.4 is ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of its commit with the lock beside it, which rebuilds releases
-1.0 to 1.3 and the grade and signs off all five configurations with the
+recorded its figures. Run 39, ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean clone of commit ca70449 with the lock beside it, rebuilt releases
+1.0 to 1.3 and the grade and signed off all five configurations with the
 release bars (run record 13, section 5).
 
-The grade's own checks follow it: scan shift through its 16 chains, the
+::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+A first candidate, commit c4de376, had passed the same bars in run 36
+with the grade's spare reach failing on a margin of +68.1 ps (run record
+12).
+
+The grade's own checks followed: scan shift through its 16 chains, the
 four-state reset check on release 1.3's RTL and on the grade's netlist,
 the placement, floorplan and scan rules on its routed DEF, the SLVT share,
 the cell count, the pin order and abstract against release 1.0's, the
@@ -532,7 +548,7 @@ spare coverage and the spare reach. One own check fails and stands in
 -----------
 
 ========================  ==========================  =========================  =============================
-Target                    Limit                       Release 1.3, run 29        1.0 GHz grade, run 38
+Target                    Limit                       Release 1.3, run 29        1.0 GHz grade, run 39
 ========================  ==========================  =========================  =============================
 Core clock at SS          1.111 ns / 1.000 ns         setup slack +109.5 ps      setup slack +126.8 ps
 Hold at FF                8 ps hold uncertainty       hold slack +7.6 ps         hold slack +6.6 ps

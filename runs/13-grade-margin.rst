@@ -4,7 +4,7 @@
 .. ------------------------------------------------------------------
 
 ========================================================================
-Runs 37 to 39: the grade's setup margin for the spare reach, release 1.4
+Runs 37 to 40: the grade's setup margin for the spare reach, release 1.4
 ========================================================================
 
 1 The miss
@@ -142,6 +142,17 @@ with 0 violations. The tree's insertion at the tree stage was 289.2 ps
 
 Run 39 is the release run (section 5).
 
+Run 40, a trial on run 38's routed database in the working folder, tried
+review finding G18: a power recovery (``repair_timing -recover_power
+100`` with a setup margin of 110 ps) on the routed and extracted block.
+The repair took its own change back::
+
+    [INFO RSZ-9930] The repair is taken back (WNS 108.130, TNS -1.9,
+    area -0.9%): it saved no area, or it cost slack.
+
+It would have saved 0.9% of the cell area for 7.7 ps of the flow's
+worst slack, under the 110 ps target, and the 15,345 SLVT cells stayed.
+
 3 Timing of the grade
 =====================
 
@@ -194,14 +205,45 @@ SS and 100 °C is not measured (G19).
 5 Release run
 =============
 
-Run 39 is to be made with ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean clone of release 1.4's commit, with the lock beside it.
+Run 39, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit ca70449 with the lock beside it, rebuilt releases 1.0 to 1.3, whose
+routed DEFs equal their digests, and the grade, whose routed DEF equals
+run 38's byte for byte, and signed off all five configurations with the
+release bars (the grade with the one row of ``signoff/pending``, which is
+the project's own and which the command does not judge)::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+The figures of every release equal those in ``runs/signoff.csv`` (the
+``record`` check of each run; the grade's are run 38's). The own checks
+of releases 1.0 to 1.3 passed, and of the grade's all passed but the
+listed miss of section 4::
+
+    listed misses of the 1.0 GHz grade (signoff/pending): grade-spare-leaves
+    own checks of the 1.0 GHz grade passed, but for the listed misses:
+    grade-scan-shift grade-reset-check grade-routed-check-placed
+    grade-routed-check-floorplan grade-slvt-share grade-cell-count
+    grade-pin-order grade-check-views grade-spare-coverage
+    grade-spare-reach
+
+The whole run took 125 minutes on 8 threads, the first 15 of them beside
+a CI run (section 7).
 
 6 Before and after
 ==================
 
-Release 1.3 at 1.111 ns against the grade at 1.000 ns: release 1.3 from
-run 29 and the grade from run 38. Setup is at SS in ``func``, hold the
+Release 1.3 at 1.111 ns against the grade at 1.000 ns, both from
+release run 39 (release 1.3's figures equal those of run 29, and the
+grade's those that run 38 recorded). Setup is at SS in ``func``, hold the
 worst of the three corners; power is at TT on the bench's workload, and
 IR drop and power are estimates on typical-only macro views.
 
@@ -228,3 +270,10 @@ The shorter period takes 111 ps, and the grade's repairs won it back and
 area than release 1.3. Power rises by 11%, close to the 11% rise in
 frequency, since most of it is the macros' and SLVT leakage is small at
 TT. Hold is 1.0 ps thinner at FF.
+
+7 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of commit ca70449 with an empty home folder,
+beside the first 15 minutes of release run 39: 14 steps passed in 14
+minutes 55 seconds.

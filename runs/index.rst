@@ -55,6 +55,8 @@ last column.
 36  release, all five   c4de376      +68.1¹¹    0        +5.2¹¹     1¹¹       0        10,271¹¹     ``12-release-1.4.rst``
 37  ECO and GDS         432526b¹     +115.8¹²   0        +6.7¹²     3         0        10,420¹²     ``13-grade-margin.rst``
 38  sign-off            432526b      +126.8     0        +6.6       3         0        10,436       ``13-grade-margin.rst``
+39  release, all five   ca70449      +126.8¹³   0        +6.6¹³     3¹³       0        10,436¹³     ``13-grade-margin.rst``
+40  ECO trial           ca70449      +108.1¹⁴   —        —          —         —        —            ``13-grade-margin.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -70,7 +72,10 @@ stage stopped on its budget. ¹⁰ One track on one gcell edge after the
 global route's extra passes; the detailed route ended with no violation.
 ¹¹ The 1.0 GHz grade's figures; those of releases 1.0 to 1.3 equal those
 of runs 18, 20, 24 and 29. ¹² Trial b of three, in the flow's timer on
-the routed block; trials a and c are in the record.
+the routed block; trials a and c are in the record. ¹³ The grade's
+figures; those of releases 1.0 to 1.3 equal those of runs 18, 20, 24 and
+29. ¹⁴ The flow's timer on the routed block with a power recovery that
+the repair took back.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -102,7 +107,9 @@ off all five releases from a clean clone of commit c4de376, with the
 grade's spare reach failing as a listed miss. Runs 37 and 38 raised the
 grade's setup margin for that reach in the working folder: run 37 was
 three trials of the repair targets, and run 38 recorded the grade's
-figures.
+figures. Run 39 signed off all five releases from a clean clone of
+commit ca70449, and run 40 tried a power recovery on the grade's routed
+block.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

@@ -14,7 +14,7 @@ and the integration notes in `doc/integration.rst`.
 
 ![Routed block of the 1.0 GHz grade, the same outline and pins](doc/layout_1ghz.png)
 
-**Release 1.4** (`doc/release.rst`, section 8) adds the 1.0 GHz grade,
+**Release 1.4 is commit ca70449** (`doc/release.rst`, section 8). It adds the 1.0 GHz grade,
 `capuchin_mmu_1ghz`: release 1.3's function at a `clk` period of 1.000 ns
 (`aclk` 2.000 ns) at SS, 0.63 V, 100 C, built anew from release 1.3's RTL
 by the block's own stages in `build/1ghz`, in release 1.0's outline and
@@ -29,10 +29,15 @@ commit c4de376, signed off all five releases in release run 36
 setup margin of +68.1 ps. The grade's repairs now aim at the margin that
 the reach needs (commit 432526b, `runs/13-grade-margin.rst`): sign-off run
 38 of that commit ended `SIGNOFF PASS capuchin_mmu_1ghz: 29 passed` at
-+126.8 ps, and every own check of the grade passed but the ungated clock
-leaf of review finding E1, which is listed in `signoff/pending` (see Open).
-The release run of release 1.4 is `make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of its commit (run record 13, section 5).
++126.8 ps and recorded the grade's figures. Release run 39, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of ca70449 with the lock beside
+it, rebuilt releases 1.0 to 1.3 (their routed DEFs equal their digests)
+and the grade (its routed DEF equal to run 38's), ended `SIGNOFF PASS` for
+all five configurations (`capuchin_mmu` 30 passed, `_eco1`, `_eco2` and
+`_eco3` 32 each, `capuchin_mmu_1ghz` 30), and every own check passed but
+the grade's ungated clock leaf of review finding E1, which is listed in
+`signoff/pending` (see Open; `runs/13-grade-margin.rst`). The commits
+after ca70449 change documents and run records only.
 The pictures above are the routed blocks of release 1.3 (spares in green)
 and of the grade (run 38's layout, made by `make doc/layout_1ghz.png`).
 
@@ -48,13 +53,13 @@ check-release-1.2-def`, `make check-release-1.3-def`).
 
 The two right-hand columns are release 1.3, from its release run 29
 (commit e8b8d79, figures equal to those that run 28 recorded in
-`runs/signoff.csv`), and the 1.0 GHz grade, from sign-off run 38 (commit
-432526b, the figures that it recorded), unless a cell names another
-source. Testbench figures are those of each run's `bench`
+`runs/signoff.csv`), and the 1.0 GHz grade, from release run 39 (commit
+ca70449, figures equal to those that run 38 recorded), unless a cell
+names another source. Testbench figures are those of each run's `bench`
 check, and own-check figures those of the own checks that followed each
 release run.
 
-| Target | Limit | Release 1.3, run 29 | 1.0 GHz grade, run 38 | Status |
+| Target | Limit | Release 1.3, run 29 | 1.0 GHz grade, run 39 | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 900 MHz (1.111 ns); the grade 1.000 ns; setup uncertainty 33 ps | setup slack +109.5 ps | setup slack +126.8 ps | met |
 | Hold at FF | uncertainty 8 ps | +7.6 ps | +6.6 ps | met |
@@ -146,7 +151,7 @@ needed tool: it judges the block and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, in three parts side by side after the patched sources are written; by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 16 minutes 17 seconds on a clean clone of commit d3f20fa, alone on the machine (25 minutes with the parts one after the other) |
+| `make ci` | the test command of continuous integration, in three parts side by side after the patched sources are written; by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 14 minutes 55 seconds on a clean clone of commit ca70449, beside the start of a release run (16 minutes 17 seconds alone on a clean clone of d3f20fa; 25 minutes with the parts one after the other) |
 | `make layout` | every stage of release 1.0 from synthesis to the routed GDS, about 3 minutes on 8 threads |
 | `make views` | the hand-off views of release 1.0 under `build/views/` |
 | `make eco-layout`, `make eco-views` | release 1.1: the patched sources, their synthesis, the ECO stage on release 1.0's routed database, its GDS, and its views under `build/eco1/views/` |
@@ -157,7 +162,7 @@ needed tool: it judges the block and is not part of this repository.
 | `make check-views`, `make check-views-defects` | the checks of the views (abstract, pins in every view, trial top, models against the block) and their defect cases |
 | `make eco-checks`, `make spare-checks`, `make fix-checks` | the own checks of releases 1.1, 1.2 and 1.3: scan shift, reset check, placement and floorplan rules, abstract against release 1.0's, views; for 1.2 also the digest of release 1.1's DEF, the reach, the spare coverage and the sizing cases; for 1.3 the digest of release 1.2's DEF, the cell and net difference, the masks by GDS layer, the rules in the documents, the view changes, the coverage of the remaining spares and the reach |
 | `make check-release-def`, `make check-release-1.1-def`, `make check-release-1.2-def`, `make check-release-1.3-def` | the routed DEFs of releases 1.0, 1.1, 1.2 and 1.3 against the digests of runs 16, 20 and 24 and of a rebuild after the grade's first commits (release 1.3's run 29 committed none) |
-| `make signoff` | a clean rebuild of all five releases, their five sign-offs and every own check, about 114 minutes (run 36) |
+| `make signoff` | a clean rebuild of all five releases, their five sign-offs and every own check, about 125 minutes (run 39; 114 in run 36) |
 | `make model` | the protocol models and the refill rules that must fail, about 12 minutes (needs the Debian package `rumur`) |
 | `make scan-shift`, `make reset-check` | the scan shift and the four-state reset simulations |
 | `make scan-enable-timing` | setup and hold from `scan_en` in the `shift` mode at SS and FF |
