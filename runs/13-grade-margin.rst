@@ -126,8 +126,8 @@ routed block (ECO)    110           +115.8, no    15,345        3,376
                                     repair
 ====================  ============  ============  ============  ============
 
-The tree and global-route repairs stopped short of their 120 ps target
-(``RSZ-0062``, not all setup violations repaired), and the routed
+The tree and global-route repairs stopped short of their 120 ps target,
+each with a warning that not all setup violations were repaired, and the routed
 block's repair found nothing under its 110 ps target. Most SLVT cells
 came from the repairs after the tree (8,024) and on global routes
 (5,935), and 2,221 of the hold buffers came in one pass on global routes
@@ -145,13 +145,10 @@ Run 39 is the release run (section 5).
 Run 40, a trial on run 38's routed database in the working folder, tried
 review finding G18: a power recovery (``repair_timing -recover_power
 100`` with a setup margin of 110 ps) on the routed and extracted block.
-The repair took its own change back::
-
-    [INFO RSZ-9930] The repair is taken back (WNS 108.130, TNS -1.9,
-    area -0.9%): it saved no area, or it cost slack.
-
-It would have saved 0.9% of the cell area for 7.7 ps of the flow's
-worst slack, under the 110 ps target, and the 15,345 SLVT cells stayed.
+The repair took its own change back: it would have saved 0.9% of the
+cell area but left a worst slack of 108.1 ps in the flow's timer, 7.7 ps
+less and under the 110 ps target, and the 15,345 SLVT cells stayed (the
+log lines are in the tools' notes).
 
 3 Timing of the grade
 =====================
