@@ -274,3 +274,6 @@ TT. Hold is 1.0 ps thinner at FF.
 ``.ci/run`` on a clean clone of commit ca70449 with an empty home folder,
 beside the first 15 minutes of release run 39: 14 steps passed in 14
 minutes 55 seconds.
+On a clean clone of commit 5f6af0c, which adds documents, records and
+the tools' notes, alone on the machine: 14 steps passed in 10 minutes 16
+seconds.

@@ -151,7 +151,7 @@ needed tool: it judges the block and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration, in three parts side by side after the patched sources are written; by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 14 minutes 55 seconds on a clean clone of commit ca70449, beside the start of a release run (16 minutes 17 seconds alone on a clean clone of d3f20fa; 25 minutes with the parts one after the other) |
+| `make ci` | the test command of continuous integration, in three parts side by side after the patched sources are written; by release: for 1.0, bench, coverage and mutation checks, the flow through placement with its checks and their defect cases, the walk-id defect case, the equivalence check and the early sign-off; for 1.1, bench, coverage and mutation checks; for 1.2 (1.1's RTL), its configuration; for 1.3, bench, coverage and mutation checks, its planted faults and the rules that its documents carry; for the 1.0 GHz grade, its flow through placement with the placement and floorplan checks, the equivalence of its placed netlist to release 1.3's RTL and its early sign-off; 14 steps in 10 minutes 16 seconds alone on a clean clone of commit 5f6af0c (14 minutes 55 seconds on ca70449 beside the start of a release run; 25 minutes with the parts one after the other) |
 | `make layout` | every stage of release 1.0 from synthesis to the routed GDS, about 3 minutes on 8 threads |
 | `make views` | the hand-off views of release 1.0 under `build/views/` |
 | `make eco-layout`, `make eco-views` | release 1.1: the patched sources, their synthesis, the ECO stage on release 1.0's routed database, its GDS, and its views under `build/eco1/views/` |
