@@ -4,6 +4,11 @@
 
 source flow/settings.tcl
 
+# A build may map to fewer threshold types than its later stages read
+if {[info exists synthesis_threshold_types]} {
+    set threshold_types $synthesis_threshold_types
+}
+
 set out_dir $::env(SYNTH_DIR)
 set_thread_count $::env(THREADS)
 
