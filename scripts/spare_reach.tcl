@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# spare_reach.tcl  Delay that a spare gate adds at a distance
+# spare_reach.tcl  Delay that one or two spare gates add at a distance
 # ------------------------------------------------------------------
 
 # A NAND2x1 drives d um of wire into a spare NAND2x1, which drives d um
@@ -7,34 +7,43 @@
 # base. Wire is the mean of M2, M3 and M4, in 20 segments a net.
 
 set work_dir   $::env(WORK_DIR)
-set margin     $::env(SETUP_MARGIN_PS)
-set reach      $::env(REACH_UM)
 set derate     1.05
 set reserve    10.0
-set distances  {10 15 20 25 30 32 33 33.5 34 35 36 38 40}
 set resistance [expr {(0.0462311 + 0.0363251 + 0.0203083) / 3.0}]
 set capacitance [expr {(0.184542 + 0.153955 + 0.189434) / 3.0}]
 set segments   20
 
 file mkdir $work_dir
-read_liberty $::env(LIBERTY_FILE)
+foreach file $::env(LIBERTY_FILE) {
+    read_liberty $file
+}
+
+# The path's own driver and load may be of another threshold type than
+# the spares, which stay LVT
+set path_cell NAND2x1_ASAP7_75t_[expr {[info exists ::env(PATH_TYPE)] ? $::env(PATH_TYPE) : "L"}]
 
 # ------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------
 
-proc write_netlist {path module with_spare} {
+# Two spares in series stand in one cluster, joined by the wire "link"
+proc write_netlist {path module spares} {
+    global path_cell
     set out [open $path w]
     puts $out "module $module (in, high, out);"
     puts $out "  input in, high;"
     puts $out "  output out;"
-    puts $out "  wire near, far;"
-    puts $out "  NAND2x1_ASAP7_75t_L driver (.A(in), .B(high), .Y(near));"
-    if {$with_spare} {
+    puts $out "  wire near, link, far;"
+    puts $out "  $path_cell driver (.A(in), .B(high), .Y(near));"
+    if {$spares == 2} {
+        puts $out "  NAND2x1_ASAP7_75t_L spare (.A(near), .B(high), .Y(link));"
+        puts $out "  NAND2x1_ASAP7_75t_L second (.A(link), .B(high), .Y(far));"
+        puts $out "  $path_cell load (.A(far), .B(high), .Y(out));"
+    } elseif {$spares == 1} {
         puts $out "  NAND2x1_ASAP7_75t_L spare (.A(near), .B(high), .Y(far));"
-        puts $out "  NAND2x1_ASAP7_75t_L load (.A(far), .B(high), .Y(out));"
+        puts $out "  $path_cell load (.A(far), .B(high), .Y(out));"
     } else {
-        puts $out "  NAND2x1_ASAP7_75t_L load (.A(near), .B(high), .Y(out));"
+        puts $out "  $path_cell load (.A(near), .B(high), .Y(out));"
     }
     puts $out "endmodule"
     close $out
@@ -65,7 +74,13 @@ proc spef_net {out net driver load length} {
     puts $out "*END"
 }
 
-proc write_spef {path length} {
+# Each net is a list of name, driver pin, load pin and length. A net of
+# no length is left out, so that it stays an ideal wire, and with no
+# wire at all no file is written and the path is "".
+proc write_spef {path nets} {
+    if {[llength [lsearch -all -inline -not -index 3 -real $nets 0]] == 0} {
+        return ""
+    }
     set out [open $path w]
     foreach line {{*SPEF "IEEE 1481-1998"} {*DESIGN "hop_spare"} {*DATE "-"} {*VENDOR "-"} {*PROGRAM "-"}
                   {*VERSION "-"} {*DESIGN_FLOW "-"} {*DIVIDER /} {*DELIMITER :} {*BUS_DELIMITER [ ]}
@@ -73,9 +88,14 @@ proc write_spef {path length} {
         puts $out $line
     }
     puts $out ""
-    spef_net $out near driver:Y spare:A $length
-    spef_net $out far spare:Y load:A $length
+    foreach net $nets {
+        lassign $net name driver load length
+        if {$length > 0} {
+            spef_net $out $name $driver $load $length
+        }
+    }
     close $out
+    return $path
 }
 
 # ------------------------------------------------------------------
@@ -114,6 +134,75 @@ if {$base <= 0} {
     exit 1
 }
 
+# ------------------------------------------------------------------
+# Cost table of one and two spares
+# ------------------------------------------------------------------
+
+# Written only where REACH_TABLE names a file: one line per whole um
+# from 0 to 40, "d cost1_ps cost2_ps". The cost adds the spares' tie
+# wires to the derate and the detours. Every cost must grow with the
+# distance and two spares must cost more than one, or the wires were
+# not read, and no table is left behind.
+if {[info exists ::env(REACH_TABLE)]} {
+    set table_file $::env(REACH_TABLE)
+    set tie_wires  2.0
+    set link       2.0
+    write_netlist $work_dir/hop.v hop_spare 1
+    write_netlist $work_dir/hop2.v hop_spare2 2
+    set lines {}
+    set previous {}
+    if {[catch {
+        for {set distance 0} {$distance <= 40} {incr distance} {
+            set one [write_spef $work_dir/hop_$distance.spef \
+                         [list [list near driver:Y spare:A $distance] [list far spare:Y load:A $distance]]]
+            set two [write_spef $work_dir/hop2_$distance.spef \
+                         [list [list near driver:Y spare:A $distance] [list link spare:Y second:A $link] \
+                               [list far second:Y load:A $distance]]]
+            set costs {}
+            foreach netlist [list $work_dir/hop.v $work_dir/hop2.v] module {hop_spare hop_spare2} spef [list $one $two] {
+                set added [expr {[path_delay $netlist $module $spef] - $base}]
+                lappend costs [expr {$derate * $added + $reserve + $tie_wires}]
+            }
+            lassign $costs cost1 cost2
+            if {!($cost2 > $cost1)} {
+                error [format "two spares cost %.1f ps at %d um, no more than one (%.1f ps)" $cost2 $distance $cost1]
+            }
+            if {$previous ne ""} {
+                lassign $previous last1 last2
+                if {!($cost1 > $last1 && $cost2 > $last2)} {
+                    error "the cost does not grow from [expr {$distance - 1}] to $distance um"
+                }
+            }
+            set previous $costs
+            lappend lines [format "%d %.1f %.1f" $distance $cost1 $cost2]
+        }
+        set out [open $table_file.part w]
+        puts $out [join $lines \n]
+        close $out
+        file rename -force $table_file.part $table_file
+    } message]} {
+        file delete -force $table_file.part
+        puts "FAIL   reach_table: $message"
+        exit 1
+    }
+    puts [format "%10s  %12s  %12s" "d (um)" "one (ps)" "two (ps)"]
+    foreach line $lines {
+        if {[lindex $line 0] % 5 == 0} {
+            puts [format "%10s  %12s  %12s" {*}$line]
+        }
+    }
+    puts "PASS   reach_table: [llength $lines] distances from 0 to 40 um in $table_file"
+    exit 0
+}
+
+# ------------------------------------------------------------------
+# Reach of one spare against the block's margin
+# ------------------------------------------------------------------
+
+set margin     $::env(SETUP_MARGIN_PS)
+set reach      $::env(REACH_UM)
+set distances  {10 15 20 25 30 32 33 33.5 34 35 36 38 40}
+
 write_netlist $work_dir/hop.v hop_spare 1
 set allowed [expr {($margin - $reserve) / $derate}]
 puts [format "Setup margin %.1f ps, less %.0f ps for detours, over a %.0f%% derate: %.1f ps for the spare and its wires" \
@@ -121,7 +210,7 @@ puts [format "Setup margin %.1f ps, less %.0f ps for detours, over a %.0f%% dera
 puts [format "%10s  %12s  %14s" "d (um)" "added (ps)" "with derate"]
 set reach_delay ""
 foreach distance $distances {
-    write_spef $work_dir/hop_$distance.spef $distance
+    write_spef $work_dir/hop_$distance.spef [list [list near driver:Y spare:A $distance] [list far spare:Y load:A $distance]]
     set added [expr {[path_delay $work_dir/hop.v hop_spare $work_dir/hop_$distance.spef] - $base}]
     puts [format "%10s  %12.1f  %14.1f" $distance $added [expr {$derate * $added + $reserve}]]
     if {$distance == $reach} {
