@@ -16,6 +16,11 @@ SETTINGS   := flow/settings.tcl
 # A speed grade builds the stages below in a build folder of its own,
 # from its own RTL list, constraints folder and settings file, which
 # flow/settings.tcl's values are overridden by (grade.mk)
+# Cost of a spare fix by distance, which a low-power build's threshold
+# recovery keeps on each cell's paths (reach_rule.mk makes it)
+REACH_DIR      ?= build/reach
+REACH_TABLE    ?= $(REACH_DIR)/reach_table.txt
+
 SYNTH_RTL      ?= rtl/files.f
 SDC_DIR        ?= constraints
 GRADE_SETTINGS ?=
@@ -57,7 +62,7 @@ $(NETLIST): $(shell cat $(SYNTH_RTL) 2>/dev/null) $(SYNTH_RTL) $(FUNC_SDC) $(SET
 # Each stage reads the checkpoint of the one before and writes its own
 # .odb for the next stage and a .def for the checks and pictures
 define stage
-$(BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
+$(BUILD)/$(1)/$(1).odb: $(2) flow/$(1).tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(GRADE_BASE) $(FUNC_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/$(1)
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$(1) $(3) \
 	    $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(1).log; false)
@@ -71,7 +76,7 @@ $(eval $(call stage,scan_stitch,$(BUILD)/global_place/global_place.odb,CHECKPOIN
 # A speed grade puts its spare cells in ahead of the legal placement
 PLACE_FROM ?= scan_stitch
 
-$(BUILD)/place/placed.odb: $(BUILD)/$(PLACE_FROM)/$(PLACE_FROM).odb flow/place.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(LAYOUT_HOOK)
+$(BUILD)/place/placed.odb: $(BUILD)/$(PLACE_FROM)/$(PLACE_FROM).odb flow/place.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(GRADE_BASE) $(FUNC_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/place
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/place CHECKPOINT=$< \
 	    $(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || (tail -20 $(BUILD)/place/place.log; false)
@@ -105,7 +110,19 @@ $(eval $(call stage,cts,$(BUILD)/place/placed.odb $(REPAIR_SDC),CHECKPOINT=$(BUI
 $(eval $(call stage,route,$(BUILD)/cts/cts.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/cts/cts.odb $(TREE_ENV)))
 $(eval $(call stage,eco,$(BUILD)/route/route.odb $(REPAIR_SDC),CHECKPOINT=$(BUILD)/route/route.odb $(TREE_ENV)))
 
-$(RELEASE).odb: $(BUILD)/eco/eco.odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
+# A low-power build recovers thresholds between the repair and the
+# final database, keeping each cell's spare margin (CELL_MARGINS)
+FINISH_FROM ?= eco
+CELL_MARGINS = $(BUILD)/power/margins.txt
+
+$(CELL_MARGINS): $(BUILD)/eco/eco.odb $(REACH_TABLE) scripts/cell_margins.py scripts/spare_fit.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_margins.py --def $(BUILD)/eco/eco.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	    --prefix $(SPARE_PREFIX) --table $(REACH_TABLE) -o $@
+
+$(eval $(call stage,power,$(BUILD)/eco/eco.odb $(CELL_MARGINS) $(REPAIR_SDC),CHECKPOINT=$(BUILD)/eco/eco.odb CELL_MARGINS=$(CELL_MARGINS) $(TREE_ENV)))
+
+$(RELEASE).odb: $(BUILD)/$(FINISH_FROM)/$(FINISH_FROM).odb flow/finish.tcl flow/load.tcl $(SETTINGS) $(GRADE_SETTINGS) $(GRADE_BASE) $(FUNC_SDC) $(REPAIR_SDC) $(LAYOUT_HOOK)
 	mkdir -p $(BUILD)/finish
 	$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/finish CHECKPOINT=$< $(TREE_ENV) \
 	    $(LAYOUT) flow/finish.tcl > $(BUILD)/finish/finish.log 2>&1 || (tail -20 $(BUILD)/finish/finish.log; false)
@@ -150,6 +167,11 @@ STREAM_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_CELLS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 EMPTY_LAYOUTS = fakeram_256x128|fakeregfile_32x46
+
+# A build with RVT cells streams their layouts too
+STREAM_RVT   ?=
+STREAM_LEFS  += $(if $(STREAM_RVT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef)
+STREAM_CELLS += $(if $(STREAM_RVT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds)
 
 # $(call stream,DEF,GDS)
 define stream
@@ -437,10 +459,10 @@ OWN_CHECKS := check-release-def check-placed check-floorplan check-views scan-sh
 
 # Release 1.0 is rebuilt and signed off first, then the ECO of release
 # 1.1 on its routed database, the spares of release 1.2 on 1.1's, the
-# metal fix of release 1.3 on 1.2's and the 1.0 GHz grade from release
-# 1.3's RTL. All five sign-offs and all own checks run, and the target
-# fails at the end when one of them failed (the grade's listed misses
-# are printed, see grade_checks.mk).
+# metal fix of release 1.3 on 1.2's, the 1.0 GHz grade from release
+# 1.3's RTL and the grade's low-power revision. All six sign-offs and all
+# own checks run, and the target fails at the end when one of them failed
+# (the listed misses are printed, see grade_checks.mk).
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
@@ -448,12 +470,14 @@ signoff:
 	$(MAKE) spare-layout spare-views
 	$(MAKE) fix-synth fix-layout fix-views
 	$(MAKE) grade-layout grade-views
+	$(MAKE) lp-layout lp-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(SPARE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_$(LP).toml $(SIGNOFF_FLAGS) || status=1; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
@@ -464,6 +488,7 @@ signoff:
 	$(MAKE) fix-checks || status=1; \
 	$(MAKE) check-release-1.3-def || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
@@ -710,7 +735,7 @@ SPARE_VIEWS    := $(SPARE_BUILD)/views
 SPARE_PREFIX   := spare_
 SPARE_REACH    := 33.5
 SPARE_FIT      := $(PYTHON) scripts/spare_fit.py --prefix $(SPARE_PREFIX) --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+                  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 RELEASE_1_1_DEF := eco/release-1.1.sha256
 
 .PHONY: spare-layout spare-views spare-checks spare-coverage spare-fit spare-fit-defect spare-reach spare-reach-defect
@@ -1114,8 +1139,9 @@ ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 # Three parts run side by side once the patched sources are written: the
 # bench checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL and
 # testbench) with release 1.3's documents, release 1.0's flow through
-# placement with its checks, and the 1.0 GHz grade's flow through
-# placement with its own. Within a part make stops at the first step that
+# placement with its checks, and the flow of the grade's low-power
+# revision through placement with its own. The revision's stages up to
+# placement are the grade's, whose own CI steps it takes over. Within a part make stops at the first step that
 # fails, before that step is listed, and make ci fails when a part fails.
 .PHONY: ci ci-benches ci-flow ci-grade
 
@@ -1157,9 +1183,11 @@ ci-flow:
 	@$(call ci_passed,early sign-off)
 
 ci-grade:
-	$(MAKE) grade-ci
-	@$(call ci_passed,1.0 GHz grade through placement with its checks and equivalence and early sign-off)
+	$(MAKE) lp-ci
+	@$(call ci_passed,low-power revision of the 1.0 GHz grade through placement with its checks and equivalence and early sign-off)
 
 clean:
 	rm -rf $(BUILD)/*
+include reach_rule.mk
+include lp.mk
 include grade.mk

@@ -6,17 +6,19 @@
 # sources with the patches of releases 1.1 and 1.3, the copy that
 # make fix-sources writes) by the block's own stages, in a build folder
 # of its own, with its own constraints and the settings that differ.
-GRADE          := 1ghz
+GRADE          ?= 1ghz
 GRADE_BUILD    := $(BUILD)/$(GRADE)
-GRADE_SDC_DIR  := constraints/$(GRADE)
+GRADE_SDC_DIR  ?= constraints/$(GRADE)
 GRADE_SETTINGS_FILE := flow/grade_$(GRADE).tcl
 GRADE_FINAL    := $(GRADE_BUILD)/finish/$(DESIGN)
 GRADE_DESIGN   := $(GRADE_BUILD)/design.json
 
 # The stages above, run again for the grade
 # The spares of specification 8.12 go in ahead of the legal placement.
+GRADE_TITLE     ?= 1.0 GHz grade
+GRADE_FLOW_VARS ?=
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC_DIR) \
-             SYNTH_RTL=$(FIX_BUILD)/rtl/files.f GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) PLACE_FROM=spare_place
+             SYNTH_RTL=$(FIX_BUILD)/rtl/files.f GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) PLACE_FROM=spare_place $(GRADE_FLOW_VARS)
 
 # Release 1.2's spare clusters, the same names, kinds and ties, placed
 # after scan stitching and before the legal placement, so that the
@@ -85,6 +87,6 @@ grade-ci:
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-equivalence
 	$(MAKE) --no-print-directory grade-early
-	@echo "grade-ci: placement, its checks, equivalence and early sign-off of the 1.0 GHz grade passed"
+	@echo "grade-ci: placement, its checks, equivalence and early sign-off of the $(GRADE_TITLE) passed"
 
 include grade_checks.mk

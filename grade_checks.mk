@@ -11,7 +11,7 @@ GRADE_GDS        := $(GRADE_BUILD)/gds/$(DESIGN).gds
 GRADE_FLOORPLAN  := $(GRADE_BUILD)/floorplan/floorplan.def
 GRADE_STITCH     := $(GRADE_BUILD)/scan_stitch/scan_stitch.log
 GRADE_UNITS      := $(GRADE_BUILD)/synth/units.rpt
-GRADE_LIMITS     := signoff/$(DESIGN)_$(GRADE).limits.toml
+GRADE_LIMITS     ?= signoff/$(DESIGN)_$(GRADE).limits.toml
 GRADE_AS_BUILT   := -o $(GRADE_FINAL).odb
 GRADE_PERIOD_PS  := $(shell sed -n 's/^set  *clock_period_ps  *\([0-9][0-9]*\) *$$/\1/p' $(GRADE_SETTINGS_FILE))
 GRADE_ENV        := GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
@@ -157,7 +157,7 @@ grade-spare-reach:
 
 # Review finding E1: the ungated clk leaf nearest each cluster's spare
 # flip-flop on the routed DEF, within the spare reach
-SPARE_LEAVES = SPARE_PREFIX=$(2) LEAF_LIMIT_UM=$(3) DEF_FILE=$(1) $(VIEWER) scripts/spare_leaves.tcl
+SPARE_LEAVES = $(GRADE_ENV) SPARE_PREFIX=$(2) LEAF_LIMIT_UM=$(3) DEF_FILE=$(1) $(VIEWER) scripts/spare_leaves.tcl
 
 grade-spare-leaves:
 	mkdir -p $(GRADE_CHECKS)
@@ -177,7 +177,7 @@ grade-spare-leaves-defect:
 # All own checks of the grade
 # ------------------------------------------------------------------
 
-GRADE_OWN_CHECKS := grade-scan-shift grade-reset-check grade-routed-check-placed grade-routed-check-floorplan grade-slvt-share \
+GRADE_OWN_CHECKS ?= grade-scan-shift grade-reset-check grade-routed-check-placed grade-routed-check-floorplan grade-slvt-share \
                     grade-cell-count grade-pin-order grade-check-views grade-spare-coverage grade-spare-reach \
                     grade-spare-leaves
 
@@ -186,7 +186,8 @@ GRADE_OWN_CHECKS := grade-scan-shift grade-reset-check grade-routed-check-placed
 # and causes. They still run and print their figures; a listed miss does
 # not fail the target, and one that passes is reported, so that its row
 # can be removed.
-GRADE_LISTED_MISSES := $(shell sed -n 's/^grade-checks:\([a-z0-9-]*\) .*/\1/p' signoff/pending 2>/dev/null)
+GRADE_CHECKS_KEY    ?= grade-checks
+GRADE_LISTED_MISSES := $(shell sed -n 's/^$(GRADE_CHECKS_KEY):\([a-z0-9-]*\) .*/\1/p' signoff/pending 2>/dev/null)
 
 grade-checks:
 	@failed=""; missed=""; cleared=""; for check in $(GRADE_OWN_CHECKS); do \
@@ -196,7 +197,7 @@ grade-checks:
 	        case " $(GRADE_LISTED_MISSES) " in *" $$check "*) missed="$$missed $$check";; *) failed="$$failed $$check";; esac; \
 	    fi; \
 	done; \
-	if [ -n "$$missed" ]; then echo "listed misses of the 1.0 GHz grade (signoff/pending):$$missed"; fi; \
+	if [ -n "$$missed" ]; then echo "listed misses of the $(GRADE_TITLE) (signoff/pending):$$missed"; fi; \
 	if [ -n "$$cleared" ]; then echo "listed misses that now pass, whose rows can be removed from signoff/pending:$$cleared"; fi; \
-	if [ -n "$$failed" ]; then echo "own checks of the 1.0 GHz grade failed:$$failed"; exit 1; fi; \
-	echo "own checks of the 1.0 GHz grade passed, but for the listed misses: $(filter-out $(GRADE_LISTED_MISSES),$(GRADE_OWN_CHECKS))"
+	if [ -n "$$failed" ]; then echo "own checks of the $(GRADE_TITLE) failed:$$failed"; exit 1; fi; \
+	echo "own checks of the $(GRADE_TITLE) passed, but for the listed misses: $(filter-out $(GRADE_LISTED_MISSES),$(GRADE_OWN_CHECKS))"

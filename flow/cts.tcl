@@ -153,7 +153,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 

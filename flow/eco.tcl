@@ -41,7 +41,7 @@ while {([worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold
     if {[worst_slack -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    repair_hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental

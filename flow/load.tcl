@@ -85,6 +85,19 @@ proc annotate_routed_wires {spef} {
     }
 }
 
+# Hold repair may take delay cells that the other repairs leave alone,
+# where a build's settings name them
+proc repair_hold {args} {
+    global hold_cells
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold {*}$args
+    if {[info exists hold_cells]} {
+        set_dont_use $hold_cells
+    }
+}
+
 # Router settings of the tool at hand, where make names a file of them
 if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)

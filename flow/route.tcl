@@ -26,7 +26,7 @@ puts [format "Global route estimate: worst slack %.1f ps setup, %.1f ps hold, to
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_hold -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt

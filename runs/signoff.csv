@@ -39,6 +39,27 @@ capuchin_mmu_1ghz,setup_slack_ns,0.126831
 capuchin_mmu_1ghz,synth_cells,50539
 capuchin_mmu_1ghz,timed_endpoints,74167
 capuchin_mmu_1ghz,wire_length_um,829696
+capuchin_mmu_1ghz_lp,bench_bank0_miss_latency,7
+capuchin_mmu_1ghz_lp,bench_bank1_miss_latency,7
+capuchin_mmu_1ghz_lp,bench_bank2_miss_latency,7
+capuchin_mmu_1ghz_lp,bench_bank3_miss_latency,7
+capuchin_mmu_1ghz_lp,bench_cycles,34533
+capuchin_mmu_1ghz_lp,bench_erat_hit_latency,3
+capuchin_mmu_1ghz_lp,bench_lookups_per_kcycle,2000
+capuchin_mmu_1ghz_lp,bench_lpid_sweep_cycles,260
+capuchin_mmu_1ghz_lp,cell_area_um2,10127.7
+capuchin_mmu_1ghz_lp,core_area_um2,59357.9
+capuchin_mmu_1ghz_lp,die_area_um2,61524.9
+capuchin_mmu_1ghz_lp,excepted_endpoints,0
+capuchin_mmu_1ghz_lp,exceptions,1
+capuchin_mmu_1ghz_lp,hold_slack_ns,0.007393
+capuchin_mmu_1ghz_lp,logic_power_mw,4.76667
+capuchin_mmu_1ghz_lp,period_ns,1
+capuchin_mmu_1ghz_lp,power_mw,127.117
+capuchin_mmu_1ghz_lp,setup_slack_ns,0.102562
+capuchin_mmu_1ghz_lp,synth_cells,50539
+capuchin_mmu_1ghz_lp,timed_endpoints,74167
+capuchin_mmu_1ghz_lp,wire_length_um,832862
 capuchin_mmu_eco1,bench_bank0_miss_latency,7
 capuchin_mmu_eco1,bench_bank1_miss_latency,7
 capuchin_mmu_eco1,bench_bank2_miss_latency,7

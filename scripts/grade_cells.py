@@ -11,7 +11,7 @@ import tomllib
 PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 THRESHOLD = re.compile(r"_ASAP7_75t_([A-Z]+)$")
 MACRO = re.compile(r"^fake(ram|regfile)_")
-THRESHOLD_TYPES = ("L", "SL")
+THRESHOLD_TYPES = ("R", "L", "SL")
 DECLARATIONS = ("module", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri")
 
 
@@ -122,8 +122,8 @@ def read_units(path):
     if units != counts["total"] or types > counts["total"]:
         raise ParseError(f"{path} gives a total of {counts['total']}, its units add up to {units} "
                          f"and its threshold types to {types}")
-    if set(name for name in counts if name.startswith("vt_")) != {"vt_L", "vt_SL"}:
-        raise ParseError(f"{path} has threshold types other than L and SL")
+    if not set(name for name in counts if name.startswith("vt_")) <= {"vt_R", "vt_L", "vt_SL"}:
+        raise ParseError(f"{path} has threshold types other than R, L and SL")
     return counts
 
 
@@ -189,7 +189,7 @@ def main():
         if arguments.units:
             units = read_units(arguments.units)
             path = arguments.units
-            logic = {"L": units["vt_L"], "SL": units["vt_SL"]}
+            logic = {"R": units.get("vt_R", 0), "L": units["vt_L"], "SL": units["vt_SL"]}
             counts = {"logic": logic, "spare": dict.fromkeys(THRESHOLD_TYPES, 0), "physical": 0,
                       "macro": units["total"] - sum(logic.values())}
         else:
@@ -202,9 +202,17 @@ def main():
     # Counts
     logic = sum(counts["logic"].values())
     spares = sum(counts["spare"].values())
+    # RVT is printed only where a design has it, so that the grade's
+    # lines stay as they were
+    def flavours(group):
+        text = f"LVT {group['L']:6d}  SLVT {group['SL']:6d}"
+        if counts["logic"]["R"] or counts["spare"]["R"]:
+            text = f"RVT {group['R']:6d}  {text}"
+        return text
+
     print(f"       {path}")
-    print(f"       logic cells  {logic:7d}  LVT {counts['logic']['L']:6d}  SLVT {counts['logic']['SL']:6d}")
-    print(f"       spare cells  {spares:7d}  LVT {counts['spare']['L']:6d}  SLVT {counts['spare']['SL']:6d}"
+    print(f"       logic cells  {logic:7d}  {flavours(counts['logic'])}")
+    print(f"       spare cells  {spares:7d}  {flavours(counts['spare'])}"
           f"  (named {arguments.spare_prefix or 'nothing'}*)")
     print(f"       left out     {counts['physical']:7d}  fill, decap and tap cells")
     print(f"       macros       {counts['macro']:7d}")
