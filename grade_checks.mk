@@ -13,7 +13,9 @@ GRADE_STITCH     := $(GRADE_BUILD)/scan_stitch/scan_stitch.log
 GRADE_UNITS      := $(GRADE_BUILD)/synth/units.rpt
 GRADE_LIMITS     ?= signoff/$(DESIGN)_$(GRADE).limits.toml
 GRADE_AS_BUILT   := -o $(GRADE_FINAL).odb
-GRADE_PERIOD_PS  := $(shell sed -n 's/^set  *clock_period_ps  *\([0-9][0-9]*\) *$$/\1/p' $(GRADE_SETTINGS_FILE))
+GRADE_PERIOD_FILE ?= $(GRADE_SETTINGS_FILE)
+GRADE_IMPLANTS   ?=
+GRADE_PERIOD_PS  := $(shell sed -n 's/^set  *clock_period_ps  *\([0-9][0-9]*\) *$$/\1/p' $(GRADE_PERIOD_FILE))
 GRADE_ENV        := GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
 GRADE_CELLS      := $(PYTHON) scripts/grade_cells.py --settings $(SETTINGS) --settings $(GRADE_SETTINGS_FILE) \
                     --limits $(GRADE_LIMITS) --spare-prefix $(SPARE_PREFIX)
@@ -102,7 +104,7 @@ grade-pin-order: $(VIEWS)/$(DESIGN).lef
 	$(GRADE_MAKE) $(GRADE_AS_BUILT) $(GRADE_VIEWS)/pin_order.txt $(GRADE_VIEWS)/$(DESIGN).lef
 	@status=0; \
 	$(call same_pin_order,$(GRADE_VIEWS)/pin_order.txt,$(GRADE_CHECKS)/pin_order.diff) || status=1; \
-	$(PYTHON) scripts/compare_abstracts.py $(VIEWS)/$(DESIGN).lef $(GRADE_VIEWS)/$(DESIGN).lef || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py $(GRADE_IMPLANTS) $(VIEWS)/$(DESIGN).lef $(GRADE_VIEWS)/$(DESIGN).lef || status=1; \
 	exit $$status
 
 # A pin order with the first two west pins swapped, and an abstract with
@@ -129,7 +131,7 @@ grade-pin-order-defect: $(VIEWS)/$(DESIGN).lef
 # check must have used
 grade-check-views:
 	mkdir -p $(GRADE_CHECKS)
-	@test -n "$(GRADE_PERIOD_PS)" || { echo "grade-check-views: no clock_period_ps in $(GRADE_SETTINGS_FILE)"; exit 1; }
+	@test -n "$(GRADE_PERIOD_PS)" || { echo "grade-check-views: no clock_period_ps in $(GRADE_PERIOD_FILE)"; exit 1; }
 	@{ $(GRADE_MAKE) $(GRADE_AS_BUILT) check-views FINAL=$(GRADE_FINAL) GDS=$(GRADE_GDS) VIEWS=$(GRADE_VIEWS) \
 	       SLACK_DIR=$(GRADE_VIEWS)/slack 2>&1; echo $$? > $(GRADE_CHECKS)/views.status; } | tee $(GRADE_CHECKS)/views.log
 	@test "$$(grep -c '^       clocks clk $(GRADE_PERIOD_PS) ps, aclk ' $(GRADE_CHECKS)/views.log)" -eq 2 || \

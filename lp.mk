@@ -15,6 +15,11 @@ GRADE_SDC_DIR    := constraints/1ghz
 GRADE_TITLE      := low-power revision
 GRADE_FLOW_VARS  := FINISH_FROM=power STREAM_RVT=1 GRADE_BASE=flow/grade_1ghz.tcl
 GRADE_LIMITS     := signoff/$(DESIGN)_1ghz.limits.toml
+GRADE_PERIOD_FILE := flow/grade_1ghz.tcl
+
+# The abstract covers the block on the RVT cells' implant layers too,
+# which carry no routing
+GRADE_IMPLANTS   := --implant RVTN --implant RVTP
 GRADE_CHECKS_KEY := lp-checks
 GRADE_OWN_CHECKS := grade-scan-shift grade-reset-check grade-routed-check-placed grade-routed-check-floorplan grade-slvt-share \
                     grade-cell-count grade-pin-order grade-check-views grade-spare-coverage lp-cell-reach lp-leakage \
@@ -27,6 +32,10 @@ endif
 
 lp-synth lp-place lp-layout lp-views lp-checks lp-ci lp-design:
 	$(LP_MAKE) $(patsubst lp-%,grade-%,$@)
+
+# A small copy of the revision's picture is the README's, committed
+doc/layout_$(LP).png: $(BUILD)/$(LP)/finish/$(DESIGN).png
+	$(SCALE_PICTURE) $< $@
 
 # ------------------------------------------------------------------
 # Own checks of the revision

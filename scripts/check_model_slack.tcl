@@ -207,11 +207,15 @@ proc time_block {} {
     set corner [dict get $liberty_names $::env(CORNER)]
     foreach vt $threshold_types {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
+            # The kit has two SIMPLE RVT files at FF, which the views read
+            # in the same order
             set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-            if {[llength $found] != 1} {
-                error "found [llength $found] Liberty files of $group $vt at $corner"
+            if {[llength $found] == 0} {
+                error "found no Liberty file of $group $vt at $corner"
             }
-            read_liberty [lindex $found 0]
+            foreach file $found {
+                read_liberty $file
+            }
         }
     }
     foreach master $macro_masters {

@@ -46,12 +46,38 @@ def read_abstract(path):
     return size, pins, obstructions
 
 
-if len(sys.argv) != 3:
-    fail("usage: compare_abstracts.py RELEASED.lef CHANGED.lef")
+# Obstructions on implant layers that only the changed block's cells
+# use hold no routing, and are set aside where named
+def set_aside(obstructions, layers):
+    kept = []
+    aside = 0
+    layer = None
+    for line in obstructions:
+        if line.startswith("LAYER "):
+            layer = line.split()[1]
+        if layer in layers:
+            aside += 1
+        else:
+            kept.append(line)
+    return kept, aside
+
+
+arguments = sys.argv[1:]
+implants = []
+while len(arguments) >= 2 and arguments[0] == "--implant":
+    implants.append(arguments[1])
+    arguments = arguments[2:]
+if len(arguments) != 2:
+    fail("usage: compare_abstracts.py [--implant LAYER]... RELEASED.lef CHANGED.lef")
+sys.argv[1:] = arguments
 
 released = read_abstract(sys.argv[1])
 changed = read_abstract(sys.argv[2])
 failures = 0
+kept, aside = set_aside(changed[2], implants)
+if implants and aside == 0:
+    fail(f"{sys.argv[2]} has no obstruction on {', '.join(implants)}")
+changed = (changed[0], changed[1], kept)
 
 if released[0] == changed[0]:
     print(f"PASS   size: {released[0]}")
@@ -68,7 +94,8 @@ else:
     print(f"PASS   pins: {len(released[1])} equal")
 
 if released[2] == changed[2]:
-    print(f"PASS   obstructions: {len(released[2])} statements equal")
+    beside = f", {aside} statements on {', '.join(implants)} set aside" if implants else ""
+    print(f"PASS   obstructions: {len(released[2])} statements equal{beside}")
 else:
     extra = len([line for line in changed[2] if line not in released[2]])
     print(f"FAIL   obstructions: differ, {extra} statements only in {sys.argv[2]}")
