@@ -31,7 +31,11 @@ section 8.7.1), given with the requirements and the specification alone,
 which checked it against the budgets and the corners, and G15 to G21
 from a review of that plan's revision after release run 36 (the setup
 margin for the spare reach), given with the requirements, the
-specification, the grade's settings and its run records. The fixes
+specification, the grade's settings and its run records. G22 to G33 came
+from a review of the plan of the grade's low-power revision
+(specification, sections 8.7.2 and 8.12.5), given with the requirements
+and the specification alone, which checked it against the budgets and
+the corners. The fixes
 below are part of the Capuchin-MMU specification, and the numbers in
 parentheses are its sections, or sections of the Capuchin-MMU interface or
 integration notes where marked.
@@ -428,15 +432,18 @@ and passed every own check.
 |     | the hold repair runs under the       |          |                                      |                         | estimate)                |
 |     | raised setup targets.                |          |                                      |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G18 | Nothing shows that 24.7% SLVT is     | Low      | The record gives SLVT cells per      | none run                | open, listed as a        |
-|     | needed, and the records read the     |          | stage and the counts as changes both |                         | weakness                 |
-|     | repair's threshold counts as swaps   |          | ways; power recovery on the routed   |                         |                          |
-|     | to SLVT.                             |          | block and a repair limited to        |                         |                          |
-|     |                                      |          | failing paths are not tried.         |                         |                          |
+| G18 | Nothing shows that 24.7% SLVT is     | Low      | The low-power revision swaps back    | sign-off run 45, make   | closed, 24.7% was not    |
+|     | needed, and the records read the     |          | every SLVT cell whose paths keep     | grade-slvt-share on the | needed                   |
+|     | repair's threshold counts as swaps   |          | their spare cost (8.7.2): 4.7% SLVT  | revision                |                          |
+|     | to SLVT.                             |          | remain, 2,829 cells, with the        |                         |                          |
+|     |                                      |          | placement's and the repairs' targets |                         |                          |
+|     |                                      |          | unchanged.                           |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G19 | Leakage at SS and 100 C, which rises | Note     | Stated in 8.7.1, the release note    | none run                | open, not measured       |
-|     | with SLVT, is not measured; power    |          | and the README.                      |                         |                          |
-|     | and IR are at TT.                    |          |                                      |                         |                          |
+| G19 | Leakage at SS and 100 C, which rises | Note     | Measured by scripts/leakage.tcl on   | run 41, make lp-leakage | closed, measured         |
+|     | with SLVT, is not measured; power    |          | the routed netlists and SPEF: the    |                         |                          |
+|     | and IR are at TT.                    |          | grade 2,235.9 uW (62.6% in SLVT      |                         |                          |
+|     |                                      |          | cells), release 1.3 1,108.1 uW, the  |                         |                          |
+|     |                                      |          | revision 903.7 uW.                   |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G20 | The reach check takes the margin     | Low      | The record check of every full sign- | record check of the     | covered; passed in run   |
 |     | from runs/signoff.csv, not from the  |          | off holds the layout's figures       | grade's sign-off        | 38                       |
@@ -449,6 +456,63 @@ and passed every own check.
 |     | revision disagree: superseded plan   |          | supersedes; the SLVT share is given  |                         |                          |
 |     | text, SLVT shares on three bases,    |          | of the logic cells (release 1.3:     |                         |                          |
 |     | G1's and G4's cover.                 |          | 2.0%); G1 and G4 corrected.          |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G22 | The per-cell reach keeps only the    | High     | 8.12.5 states what the rule keeps    | lp-cell-reach of run    | open, listed as a        |
+|     | nearest spares of each kind, so a    |          | (one fix of up to two spares at each | 45; spare-fit of        | weakness                 |
+|     | fix needing more spares of a kind,   |          | cell's nearest spares) and what it   | release 1.1's change on |                          |
+|     | or used ones, may not fit; the       |          | does not; the claim of the grade's   | the revision not run    |                          |
+|     | capacity claim is unproven.          |          | capacity is withdrawn.               |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G23 | The cost table times LVT drivers and | High     | The table now times an RVT NAND2x1   | make reach-table        | fixed                    |
+|     | loads, while most of the revision's  |          | as the path's driver and load with   |                         |                          |
+|     | cells are RVT, so costs are          |          | LVT spares (8.12.5): 123.4 ps at     |                         |                          |
+|     | understated.                         |          | 33.5 um for one spare, 137.3 ps for  |                         |                          |
+|     |                                      |          | two.                                 |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G24 | The rule leaves its distance,        | Medium   | Stated in 8.12.5; three-spare fixes  | lp-cell-reach           | fixed in the documents;  |
+|     | interpolation, cells beyond the      |          | and fixes that add a path lie        |                         | the timer gap is open    |
+|     | table, untimed cells, three-spare    |          | outside the rule. That the flow's    |                         |                          |
+|     | fixes and new paths unstated.        |          | timer reads below sign-off on every  |                         |                          |
+|     |                                      |          | path is not shown.                   |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G25 | The power goal's margin of 1.2% is   | High     | Settled by the sign-off's own power  | goals of sign-off run   | passed, 4.767 mW against |
+|     | smaller than the estimator's error.  |          | check on the revision's netlist and  | 45                      | 4.995                    |
+|     |                                      |          | activity.                            |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G26 | RVT is missing from the views, the   | High     | RVT Liberty is read by the flow from | sign-off run 45         | passed                   |
+|     | timers, the models, the GDS merge    |          | the clock tree on, by the views and  | (timing, power, LVS,    |                          |
+|     | and LVS.                             |          | the own checks; the GDS merge        | DRC, gatesim), lp-views |                          |
+|     |                                      |          | streams the RVT layouts; sign-off    |                         |                          |
+|     |                                      |          | reads the flavours used.             |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G27 | The recovery spends the slack that   | High     | The recovery keeps each cell's spare | stage timing of the     | open, to be measured on  |
+|     | covered the macros' typical-only     |          | cost; the bank read's slack is       | revision                | the release run's        |
+|     | views on the bank read.              |          | reported.                            |                         | netlist                  |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G28 | The swaps are checked against setup  | Medium   | A swap that breaks a slew or         | sign-off run 45         | passed, hold +7.4 ps at  |
+|     | and hold only; slew, capacitance,    |          | capacitance limit goes back;         | (electrical, slack,     | FF                       |
+|     | register swaps and shift-mode hold   |          | registers keep their type, so no     | corners)                |                          |
+|     | are not.                             |          | clock arrival moves; sign-off times  |                         |                          |
+|     |                                      |          | both modes.                          |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G29 | The delay cells in the hold repair   | Medium   | Allowed in the hold repair alone     | sign-off run 45         | passed, 1,354 hold cells |
+|     | may cost setup at SS on input paths, |          | (flow settings); sign-off judges     |                         |                          |
+|     | slew and pin access.                 |          | setup, hold, slew and DRC.           |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G30 | The block-wide reach check and the   | Medium   | The revision's reach is the rule of  | lp-cell-reach           | fixed in the documents   |
+|     | per-cell rule are left side by side. |          | 8.12.5 alone; the block-wide check   |                         |                          |
+|     |                                      |          | of 8.12.1 is not run on it.          |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G31 | Leakage is taken at SS alone; IR     | Medium   | Leakage at SS is the target; the     | lp-checks (views),      | open for leakage at      |
+|     | drop on RVT timing and the port      |          | views' models are written and        | sign-off run 45 (ir)    | other corners            |
+|     | models are not revisited.            |          | checked again for the revision.      |                         |                          |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G32 | Wider spacing on every clock level   | Low      | Tried once and measured against run  | run 44                  | not kept, 0.016 mW saved |
+|     | is open-ended.                       |          | 43.                                  |                         | for 0.8% more wire       |
++-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
+| G33 | Sections 8.7.1 and 8.7.2 disagree on | Low      | 8.7.2 gives the repair on global     | the documents           | fixed in the documents   |
+|     | where the SLVT cells came from and   |          | routes; 8.7.1's cost is 8.12.1's,    |                         |                          |
+|     | on the reach cost.                   |          | without the tie wires.               |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | N1  | Macro inputs need about 58 ps of     | Note     | Hold repair pads the short macro     | placement and routing   | passed, +8.2 ps at       |
 |     | hold (50 ps from the typical-only    |          | input nets (8.8).                    | runs in ``runs/`` (hold | worst; macro inputs from |

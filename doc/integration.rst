@@ -786,7 +786,34 @@ own; release 1.3's views do not describe it.
 * Hold: +6.6 ps at FF at worst, on the write data of
   ``u_bank2.u_way3.u_ram``, thinner than release 1.3's +7.6 ps (run 38).
 
-15 Not checked
+15 The low-power revision
+=========================
+
+The low-power revision of the grade, ``capuchin_mmu_1ghz_lp`` (Capuchin-MMU
+releases, section 9, and specification, section 8.7.2), has the grade's
+function, clocks, port budgets, footprint, pins and pin order, so it takes
+the grade's place in the core floorplan and the chip may choose either.
+Its pin order equals release 1.0's committed one (764 ports), and its
+abstract's size, 766 pins and 30 obstruction statements equal release
+1.0's. The abstract adds obstructions over the whole block on the implant
+layers ``RVTN`` and ``RVTP`` of its RVT cells, which hold no routing. Its
+views are written by ``make lp-views`` into ``build/1ghz_lp/views``.
+
+* Clocks: the mean insertion at the registers is 290.9 ps for ``clk`` and
+  295.4 ps for ``aclk`` at SS, 219.3 and 220.1 ps at TT and 178.3 and
+  175.4 ps at FF (sign-off run 45). The port registers of ``clk`` lie
+  within 16.7 ps of their mean at SS.
+* Liberty: the revision's own models at SS, TT and FF in both modes, with
+  its leakage. The block's standard cells leak 903.7 µW at SS and 100 °C
+  (59.6% below the grade), and their logic power at TT on the workload is
+  4.767 mW (14.1% below the grade); with the macros' estimates the power
+  at TT is 127.1 mW. The static IR drop is 0.90%, an estimate.
+* Cells: 49.7% of the logic cells are RVT, 4.7% SLVT and the rest LVT.
+  The clock tree, the clock gates, the registers and the spares keep the
+  grade's types.
+* Hold: +7.4 ps at FF at worst (run 45).
+
+16 Not checked
 ==============
 
 The items below were not checked in the release.

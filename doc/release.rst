@@ -21,6 +21,14 @@ then ran the project's own checks. The release bars hold the run's figures
 to those that run 14 recorded from a clean clone of commit e2f2023, whose
 flow and design files are those of the release.
 
+RTL freeze is at commit 2e87b67. The outline is frozen in the flow
+settings and the locked limits, with a die of 302.616 x 203.310 µm and a
+core of 298.296 x 198.990 µm. Release 1.0's RTL and flow stay unchanged
+in the later releases. Releases 1.1 to 1.3 are engineering change orders
+in ``eco/``, each with its own sign-off configuration, and the 1.0 GHz
+grade of release 1.4 is a new implementation of release 1.3's RTL in the
+same outline.
+
 The release holds the sources and the scripts that rebuild every view. No
 generated view is committed except the pin order. The parts are listed
 below.
@@ -29,11 +37,16 @@ below.
 Part                       Files
 =========================  ==============================================================
 RTL                        ``rtl/``, one module a file, listed in ``rtl/files.f``
-Testbench                  ``tb/``, with the 12 runs that ``design.json`` lists
+Testbench                  ``tb/``, self-checking, with its reference model and the 12
+                           runs that ``design.json`` lists
 Own benches and cases      ``tests/`` (scan shift, four-state reset, bad floorplan)
-Protocol models            ``model/`` (``make model``)
+Protocol models            ``model/``, two Murphi models of the maintenance and refill
+                           ordering (``make model``)
 Constraints                ``constraints/`` (``func``, ``shift`` and the repair copy)
-Flow                       ``flow/`` by stage, with ``tools/`` for the tools' own parts
+Flow                       ``flow/`` by stage, from synthesis through the floorplan, pin
+                           order, scan chains grouped by clock gate, clock trees,
+                           routing and ECO to GDS, with ``tools/`` for the tools' own
+                           parts
 Own checks                 ``scripts/``
 Sign-off configuration     ``signoff/``, with the locked limits
 Documents                  ``doc/`` (specification, interface, integration notes, design
@@ -66,7 +79,8 @@ scan check, the abstract and pin checks, the corner order of the six
 models, the trial top, the scan shift simulation through all 16 chains and
 the four-state reset check of the RTL and of the routed netlist passed.
 So did the comparison of the six models with the routed block, in which
-every port agreed within 0.88 ps.
+every port agreed within 0.88 ps. The block is one flat level, so no
+flat timing across a hierarchy is needed.
 
 3 Targets
 =========
@@ -370,7 +384,10 @@ its flush has marked the queue, two ``clk`` cycles (Capuchin-MMU
 specification, sections 7.4 and 8.13). Three spares of cluster
 ``spare_c51`` make the fix, an ``INVx1``, an ``XOR2x1`` and a
 ``NAND3x1``, and ``u_walker._3539_`` pin C moves to their output. No cell
-is added, removed, moved or resized, fill included.
+is added, removed, moved or resized, fill included. The fix was settled in
+the pipeline model (``make model``) before the RTL patch, and the plan of
+the metal change was reviewed (Capuchin-MMU design review, findings F1 to
+F11).
 
 The masks that change are listed below. The GDS of release 1.3 differs
 from release 1.2's in these four layers and no other (``make
@@ -407,6 +424,12 @@ Nets rerouted                      9 (at most 12), 3 of them new
 Released nets moved aside          0
 Wire added                         65.7 µm on M2 and M3
 =================================  ==========================================
+
+The picture below shows the routed block of release 1.3 with its spare
+cells in green (``make doc/layout.png``).
+
+.. image:: layout.png
+   :alt: Routed block of release 1.3 with its spare cells in green
 
 7.2 Sign-off
 ------------
@@ -492,10 +515,13 @@ It is a new implementation of release 1.3's RTL (release 1.0's sources
 with the patches of releases 1.1 and 1.3), not an ECO, built by the
 block's own stages in ``build/1ghz`` (``make grade-layout``, ``make
 grade-views``). Its plan is section 8.7.1 of the Capuchin-MMU
-specification. Releases 1.0 to 1.3 are unchanged: a clean build still
-gives their routed DEFs, which ``make check-release-def``, ``make
+specification, reviewed in the Capuchin-MMU design review, findings G1 to
+G21. Releases 1.0 to 1.3 are unchanged: a clean build still gives their
+routed DEFs, which ``make check-release-def``, ``make
 check-release-1.1-def``, ``make check-release-1.2-def`` and ``make
-check-release-1.3-def`` compare with committed digests.
+check-release-1.3-def`` compare with committed digests. Release 1.3's
+digest is that of a rebuild after the grade's first commits, because its
+release run 29 committed none.
 
 Against release 1.3's limits the grade changes only the periods, the
 catch-all port budget (0.500 ns, half the period) and the macro power for
@@ -510,14 +536,39 @@ change: no path of the grade needed an RTL patch. The spare cells of
 release 1.2 (68 clusters, 1,836 cells, the same names) are placed ahead of
 the legal placement, and the spare flip-flops' clocks stay tied.
 
+The grade's own files are listed below.
+
+=========================  ==============================================================
+Part                       Files
+=========================  ==============================================================
+Constraints                ``constraints/1ghz/``
+Settings that differ       ``flow/grade_1ghz.tcl``
+Make targets               ``grade.mk`` and ``grade_checks.mk``
+Sign-off configuration     ``signoff/capuchin_mmu_1ghz.toml``, with the locked limits
+=========================  ==============================================================
+
+The picture below shows the grade's routed block, from run 38's layout
+(``make doc/layout_1ghz.png``).
+
+.. image:: layout_1ghz.png
+   :alt: Routed block of the 1.0 GHz grade, in release 1.0's outline and pin order
+
 8.2 Sign-off
 ------------
 
-Run 38, in the working folder on commit 432526b, signed off the grade and
-recorded its figures. Run 39, ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean clone of commit ca70449 with the lock beside it, rebuilt releases
-1.0 to 1.3 and the grade and signed off all five configurations with the
-release bars (run record 13, section 5).
+Run 38, in the working folder on commit 432526b, signed off the grade at
+a setup slack of +126.8 ps and recorded its figures.
+
+::
+
+    SIGNOFF PASS capuchin_mmu_1ghz: 29 passed; not applicable: frozen,
+    antenna, levels, faults, record
+
+Run 39, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit ca70449 with the lock beside it, rebuilt releases 1.0 to 1.3, whose
+routed DEFs equal their digests, and the grade, whose routed DEF equals
+run 38's. It signed off all five configurations with the release bars
+(run record 13, section 5).
 
 ::
 
@@ -532,9 +583,14 @@ release bars (run record 13, section 5).
     SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
     antenna, levels, faults
 
+The figures of every release equal those in ``runs/signoff.csv``, the
+grade's those that run 38 recorded. Run 39 took 125 minutes on 8 threads,
+the first 15 of them beside a CI run. The own checks of releases 1.0 to
+1.3 passed.
+
 A first candidate, commit c4de376, had passed the same bars in run 36
 with the grade's spare reach failing on a margin of +68.1 ps (run record
-12).
+12). That run took 114 minutes.
 
 The grade's own checks followed: scan shift through its 16 chains, the
 four-state reset check on release 1.3's RTL and on the grade's netlist,
@@ -543,6 +599,13 @@ the cell count, the pin order and abstract against release 1.0's, the
 views' checks with its timing models timed at 1,000 and 2,000 ps, the
 spare coverage and the spare reach. One own check fails and stands in
 ``signoff/pending`` with its figures (section 8.4).
+
+Continuous integration (``make ci``) of commit ca70449 passed its 14
+steps in 14 minutes 55 seconds, beside the first 15 minutes of run 39. On
+a clean clone of commit 5f6af0c, which adds documents, records and the
+tools' notes, it took 10 minutes 16 seconds alone on the machine. Its
+three parts run side by side, because one after the other they took 25
+minutes 4 seconds on commit b373f09 (run record 12).
 
 8.3 Targets
 -----------
@@ -583,6 +646,8 @@ added.
 * The reach of specification 8.12.1 times one spare in series. A fix of
   two spares in series at the full 33.5 µm may exceed the margin and
   uses a nearer cluster or a path with more slack (G15).
+* No spare fit weighs each path's own slack, so the grade's spare reach
+  is judged on its worst path alone, which the margin now covers (G1).
 * Hold at FF is +6.6 ps at worst, on the write data of
   ``u_bank2.u_way3.u_ram``, thinner than release 1.3's +7.6 ps.
 * The bank read and every path through the macros rest on typical-only
@@ -590,3 +655,87 @@ added.
 * The grade meets 900 MHz as well; it has its own views and Liberty,
   which are not interchangeable with release 1.3's (integration notes,
   section 14).
+
+9 Release 1.5
+=============
+
+9.1 Change
+----------
+
+Release 1.5 adds the low-power revision of the 1.0 GHz grade,
+``capuchin_mmu_1ghz_lp``. It has the grade's function, periods, outline,
+pins, macros and limits, and its configuration includes the grade's
+locked limits unchanged. Its plan is section 8.7.2 of the specification,
+with the reach on each path of section 8.12.5, and its review is
+findings G22 to G33 of the review table. The RTL, the testbench and the
+workload are the grade's, and no RTL change was made for power, since the
+clock gates already hold off 95.0% of the flip-flops' clock edges on the
+workload (run 41).
+
+The revision runs the grade's stages in ``build/1ghz_lp`` with the
+settings of ``flow/grade_1ghz_lp.tcl``, and its make targets are in
+``lp.mk``. Its settings differ from the grade's in three items.
+
+==================================  ===============================================================
+Setting                             Revision
+==================================  ===============================================================
+Threshold types                     RVT joins LVT and SLVT; synthesis and the repairs keep the grade's two
+Hold repair                         may use the delay cells ``HB1xp67`` to ``HB4xp67``
+Threshold recovery                  a stage between the routed repair and the final database that
+                                    swaps SLVT to LVT and LVT to RVT wherever each logic cell keeps
+                                    the slack of a two-spare fix at its own distance from the spares
+==================================  ===============================================================
+
+Release 1.4 stays as it was, and its routed DEF is checked against its
+digest (``make check-release-1.4-def``).
+
+9.2 Sign-off
+------------
+
+Sign-off run 45 of the revision's layout in the working folder ended
+``SIGNOFF PASS capuchin_mmu_1ghz_lp: 29 passed`` and recorded its figures
+in ``runs/signoff.csv``. Its logic power goal passed at 4.767 mW against
+the bound of 4.995 mW.
+
+9.3 Targets
+-----------
+
+The revision's targets against the grade's figures are listed below, the
+grade's from run 38 and the revision's from run 45.
+
+============================  ==========================  =====================  =========================
+Target                        Bound                       Grade                  Revision
+============================  ==========================  =====================  =========================
+Setup at SS                   33 ps uncertainty           +126.8 ps              +102.6 ps
+Hold at FF                    8 ps uncertainty            +6.6 ps                +7.4 ps
+Logic power at TT             10% below the grade's       5.550 mW               4.767 mW (−14.1%)
+Leakage at SS, 100 °C         40% below the grade's       2,235.9 µW (run 41)    903.7 µW (−59.6%)
+SLVT share, logic cells       10% (grade 32%)             24.7%                  4.7%
+Spare reach                   8.12.1 (grade), 8.12.5      met at +126.8 ps       one spare met on every
+                              (revision)                                         cell, two on all but one
+Ungated leaf per cluster      no worse than the grade's   16 of 68, 86.3 µm      17 of 68, 87.4 µm, listed
+Power at TT                   none (estimate)             127.9 mW               127.1 mW
+Static IR drop                1.5% (block's share)        0.90%, estimate        0.90%, estimate
+============================  ==========================  =====================  =========================
+
+9.4 Known limits
+----------------
+
+The limits of section 8.4 hold for the revision, and the items below are
+added.
+
+* Review finding E1: 17 of the 68 clusters have no ungated ``clk`` leaf
+  within 33.5 µm, at worst 87.4 µm, one cluster and 1.1 µm more than the
+  grade. Both checks are listed in ``signoff/pending``
+  (``lp-checks:grade-spare-leaves`` and ``lp-checks:lp-spare-leaves``).
+* The reach of section 8.12.5 keeps one fix of up to two spares in series
+  at each cell's nearest spares. A fix of three spares in series, one that
+  needs more spares of a kind than the nearest cluster holds and one that
+  adds a path lie outside it (G22, G24). The input buffer ``input7003``
+  keeps the slack of one spare only, 2.0 ps short of two.
+* Leakage is measured at SS and 100 °C only, from the state averages of
+  the libraries, and the macros' leakage is that of their typical-only
+  views.
+* The abstract adds obstructions over the whole block on the RVT cells'
+  implant layers ``RVTN`` and ``RVTP``, which carry no routing
+  (integration notes, section 15).

@@ -1310,6 +1310,130 @@ typical-only macro views.
 The plan is reviewed against the budgets and the corners, and the
 findings are in the review table (Capuchin-MMU design review).
 
+8.7.2 Low-power revision of the 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power revision, ``capuchin_mmu_1ghz_lp``, is the 1.0 GHz grade
+built again to spend less power and leakage, and this is its plan,
+written before its final layout. Its function, periods, outline, pins,
+macros and limits are the grade's (section 8.7.1), and its configuration
+includes the grade's limits unchanged. The RTL is release 1.3's, and the
+testbench and its workload are the grade's. Release 1.4 does not change,
+and its routed DEF is checked against its digest (``make
+check-release-1.4-def``). The revision runs the grade's stages in a build
+folder of its own, with the settings that differ in a file of their own
+(``flow/grade_1ghz_lp.tcl``), in release 1.0's outline, macro placement
+and pin order. The targets of the revision are listed below. The first
+is a goal of the revision's sign-off configuration, and the others are
+the project's own checks.
+
+==================================================  ==============================  ==========================
+Figure                                              Bound                           Checked by
+==================================================  ==============================  ==========================
+Logic power at TT on the workload                   at most 4.995 mW, 10% below     ``goals`` of sign-off
+(``power_mw`` less ``macro_power_mw``)              the grade's 5.550 mW
+Standard-cell leakage at SS, 0.63 V, 100 °C         at most 1,341.5 µW, 40% below   ``make lp-leakage``
+                                                    the grade's 2,235.9 µW
+SLVT share of the logic cells                       at most 10%                     ``make grade-slvt-share``
+Spare reach on each path                            section 8.12.5                  ``make lp-cell-reach``
+Ungated clock leaf per cluster (review finding E1)  no worse than the grade's 16    ``make lp-spare-leaves``
+                                                    of 68 and 86.3 µm
+==================================================  ==============================  ==========================
+
+The grade's figures are those of its sign-off run 38. Leakage is
+measured by ``scripts/leakage.tcl`` on the routed netlist and hand-off
+SPEF of each block, from the state average of each cell's leakage in the
+SS libraries of all three threshold types. Fill, tap and decap cells have
+no Liberty view and count zero, and the macros are listed apart.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The grade's sign-off power is 127.900 mW at TT on the workload, of which
+122.349 mW is the macros' (their Liberty power and the estimates of the
+limits, which do not change). The remaining 5.550 mW of logic power is
+split below by the power check's instance table (run 41, from run 38's
+sign-off output).
+
+=====================================  ===========  ================================
+Part                                   Power (mW)   Cells
+=====================================  ===========  ================================
+Clock tree ahead of the clock gates    1.905        281 buffers
+Clock tree behind the clock gates      0.309        1,253 buffers
+Clock gates                            0.100        228
+Flip-flops                             1.045        13,747
+Repair buffers                         0.539        6,035
+Port buffers                           0.406        660
+Hold buffers                           0.390        3,376 (BUFx2 and BUFx4)
+Other logic                            0.856
+Leakage within the above               0.279        of which 0.196 in SLVT cells
+=====================================  ===========  ================================
+
+At SS and 100 °C the grade's standard cells leak 2,235.9 µW, twice
+release 1.3's 1,108.1 µW. The 15,345 SLVT cells, 24.7% of the logic cells,
+leak 1,400.8 µW (62.6%) and the 48,639 LVT cells 835.1 µW. The placement
+made 1,386 cells SLVT, the repair after the clock tree 8,024 more and the
+repair on global routes the remaining 5,935. The routed block needed no
+repair. At SS in the flow's
+timer, 1,385 of them lie on paths under 140 ps of setup slack, 8,686
+between 140 and 200 ps, 4,809 between 200 and 300 ps and 465 above. The
+clock gates hold off 95.0% of the flip-flops' clock edges on the
+workload (97% in the banks, the ERAT and the SLB, 71% in the two port
+units), and only the 102 registers of the AXI interface and the 136
+spare flip-flops have no gate. Gating therefore leaves little to gain,
+and the RTL stays release 1.3's.
+
+Recoveries
+^^^^^^^^^^
+
+The recoveries below add up to the targets before the final layout. The
+savings are estimates of the logic power at TT with the grade's workload
+activity on the trial layouts named (``make power-estimate``, which reads
+the grade's 5.550 mW as 5.636 mW and so is compared with itself).
+
+1. Threshold types. A stage between the routed repair and the final
+   database (``flow/power.tcl``) swaps SLVT cells to LVT and then LVT
+   cells to RVT, in order of falling slack, wherever each cell's paths
+   keep the slack of section 8.12.5 at SS and 5 ps of hold at FF. The
+   clock tree, the clock gates, the registers and the spares keep their
+   types, so that no swap moves a clock arrival. Where a swap takes slack
+   from another cell of the same path, the swaps on that cell's worst
+   path go back, the RVT swaps first. A cell short of its margin before
+   any swap gets SLVT cells on its worst path first. A swap that drives a
+   pin over its slew or capacitance limit goes back. RVT has the same
+   footprint, so the routing stands. In run 42 on the grade's routed
+   block this left 4.0% SLVT and 70% RVT, cut the leakage at SS to 648.8
+   µW (71% below the grade) and the logic power by 0.381 mW (6.8%), of
+   which 0.22 mW is leakage and the rest the internal power of SLVT
+   cells.
+2. Hold repair. The hold repair may use the kit's delay cells
+   ``HB1xp67`` to ``HB4xp67``, which the block's cell choice bars with
+   the other fractional drive strengths. In run 43 the hold buffers fell
+   from 3,376 to 2,782, mostly ``HB1xp67``, and their power from 0.364 to
+   0.098 mW. Together with item 1 the logic power fell by 0.631 mW
+   (11.2%), and the worst setup slack in the flow's timer stayed at
+   +65.1 ps.
+3. Repair targets. The grade's targets stay: 120 ps after the clock tree
+   and on global routes and 110 ps on the routed block. Section 8.12.5
+   asks a cell 33.5 µm from its spares for 137.3 ps of slack and one
+   20 µm away for 100.1 ps. These targets give most cells their cost, the
+   few that stay short get SLVT cells on their paths (item 1), and item 1
+   then takes back what each cell does not need. Run 34 of the grade, at targets of 0 ps, burned only 0.2 mW less
+   than run 38, most of it leakage, which item 1 recovers anyway.
+4. Clock tree. The tree ahead of the gates burns a third of the logic
+   power in 281 buffers, which balance the gated branches against the
+   ungated registers and the macros within the grade's 40 ps skew bound.
+   Wider spacing on every level of the tree, not only the upper half,
+   saved 0.016 mW for 0.8% more wire in run 44 and is not kept.
+5. Power recovery by sizing on the routed block is not used. It moves
+   cells and needs a new route, and in run 40 the repair took the grade's
+   recovery back.
+
+With items 1 and 2 the logic power is expected at about 4.93 mW in
+sign-off, 0.07 mW inside the goal, and the leakage at SS at about 700 µW.
+The margin on the power goal is thin, since the sign-off simulates the
+revision's own netlist, whose hold buffers differ from the grade's.
+
 8.8 Hold at macro inputs
 ------------------------
 
@@ -1638,6 +1762,67 @@ cases fit together, the farthest spare 33.45 µm from its logic. Release
 1.2 first sized a NAND2 for the flush cycle alone. The pipeline model
 (section 10) found the cycle after the write open as well, so the case
 was brought to the three gates.
+
+8.12.5 Reach on each path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reach of section 8.12.1 is set by the block's worst path, and holds
+for every path only while the whole block keeps that margin. The
+low-power revision of the grade (section 8.7.2) spends the slack that its
+paths do not need, so its rule is stated for each logic cell instead. A
+fix by spares on a path adds its gates and wires where the path's cells
+stand, so the path must afford a fix at the distance from those cells to
+the spares. Every logic cell must therefore keep, at SS, a setup slack at
+least the cost of a fix of one spare at its own distance from the
+spares, the largest over the spare kinds of the distance from the cell
+to the nearest spare of that kind (measured as by ``make
+spare-coverage``). The threshold recovery aims higher, at the cost of
+two spares in series, and takes nothing from a cell that the routed
+repair left below it, so the check also counts the cells that keep the
+slack of two spares. The slack is the worst through the cell's outputs in
+the flow's timer, on the routed netlist and hand-off SPEF with the
+functional constraints, which read 10.2 ps below sign-off on the grade.
+
+``make reach-table`` times both fixes as in section 8.12.1: one spare, and
+two spares of one cluster joined by 2 µm of wire, each with the 5%
+derate, the 10 ps for detours and 2.0 ps for the spares' tie wires. The
+path's own driver and load are RVT ``NAND2x1`` cells, the slowest type
+that a path of the revision holds, and the spares stay LVT. Its figures
+are listed below. The second spare adds only 14 to 16 ps, because the
+first drives it across 2 µm and hands it a sharp edge.
+
+=========  ===============  ================
+d (µm)     One spare (ps)   Two spares (ps)
+=========  ===============  ================
+0          26.3             42.7
+10         55.2             71.9
+20         84.4             100.1
+30         113.2            127.8
+33.5       123.4            137.3
+=========  ===============  ================
+
+The distance is Manhattan, between cell centres, and costs between whole
+micrometres are interpolated linearly. A cell more than 40 µm from a
+spare kind lies beyond the table and fails. A cell without any timed
+path, such as the scan enable's buffers, has nothing to spend and is
+counted apart. ``make lp-cell-reach`` checks the rule on the routed
+revision. A cell short of the two-spare cost before the recovery gets
+SLVT cells on its worst path until it meets it, where its path has LVT
+cells left.
+
+The rule keeps one fix of up to two spares in series at the nearest
+spares of each cell. It does not cover a fix of three spares in series
+(an OA331 built as two NOR3 and an inverter, section 8.12.4), a fix that
+needs more spares of one kind than the nearest cluster holds or finds
+them used, or a fix that adds a path that no cell's slack bounds, such
+as release 1.3's change (section 8.13). Such a fix uses a nearer cluster
+or a path with more slack, as in section 8.12.1, and the revision's
+capacity for it is smaller than the grade's, whose whole block kept
++126.8 ps. The 68 clusters and their places, kinds and types stay those
+of section 8.12: more clusters would add cells and leakage for fixes that
+the rule does not ask for. The spares stay LVT, since a metal-only fix
+cannot change a cell's threshold and an RVT spare would cost each fix
+more.
 
 8.13 Metal fix of review finding D3
 -----------------------------------

@@ -57,6 +57,13 @@ last column.
 38  sign-off            432526b      +126.8     0        +6.6       3         0        10,436       ``13-grade-margin.rst``
 39  release, all five   ca70449      +126.8¹³   0        +6.6¹³     3¹³       0        10,436¹³     ``13-grade-margin.rst``
 40  ECO trial           ca70449      +108.1¹⁴   —        —          —         —        —            ``13-grade-margin.rst``
+41  power run           391304b      —          —        —          —         —        10,238¹⁵     ``14-low-power.rst``
+42  threshold trial     fd1e912¹     +55.2¹⁶    0        +13.7¹⁶    —         —        —            ``14-low-power.rst``
+43  ECO and GDS         fd1e912¹     +65.1¹⁶    0        +12.2¹⁶    —         —        —            ``14-low-power.rst``
+44  ECO and GDS         fd1e912¹     +63.6¹⁶    0        +12.4¹⁶    —         —        —            ``14-low-power.rst``
+45  sign-off            fd1e912      +102.6     0        +7.4       1         0        10,128       ``14-low-power.rst``
+46  power run           fd1e912¹     +88.1¹⁶    0        +7.7¹⁶     —         —        —            ``14-low-power.rst``
+47  ECO and GDS         fd1e912¹     +94.7¹⁶    0        +9.6¹⁶     1         —        —            ``14-low-power.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -75,7 +82,9 @@ of runs 18, 20, 24 and 29. ¹² Trial b of three, in the flow's timer on
 the routed block; trials a and c are in the record. ¹³ The grade's
 figures; those of releases 1.0 to 1.3 equal those of runs 18, 20, 24 and
 29. ¹⁴ The flow's timer on the routed block with a power recovery that
-the repair took back.
+the repair took back. ¹⁵ Release 1.3's power at TT alone, with the
+measures of the grade's run 38. ¹⁶ The flow's timer on the routed block
+after the threshold recovery.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -109,7 +118,12 @@ grade's setup margin for that reach in the working folder: run 37 was
 three trials of the repair targets, and run 38 recorded the grade's
 figures. Run 39 signed off all five releases from a clean clone of
 commit ca70449, and run 40 tried a power recovery on the grade's routed
-block.
+block. Runs 41 to 47 made release 1.5, the grade's low-power revision, in
+the working folder: run 41 measured where the grade's power and leakage
+went, runs 42 to 44 tried the threshold recovery, the delay cells in the
+hold repair and wider clock spacing on trial layouts, run 45 signed off
+the revision and recorded its figures, run 46 tried the grade's placement
+under the revision's settings, and run 47 a higher routed repair target.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and
