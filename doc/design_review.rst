@@ -485,9 +485,12 @@ and passed every own check.
 |     |                                      |          | streams the RVT layouts; sign-off    |                         |                          |
 |     |                                      |          | reads the flavours used.             |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
-| G27 | The recovery spends the slack that   | High     | The recovery keeps each cell's spare | stage timing of the     | open, to be measured on  |
-|     | covered the macros' typical-only     |          | cost; the bank read's slack is       | revision                | the release run's        |
-|     | views on the bank read.              |          | reported.                            |                         | netlist                  |
+| G27 | The recovery spends the slack that   | High     | The bank read is reported: 97.5 ps   | stage timing of run     | open, listed as a        |
+|     | covered the macros' typical-only     |          | in the flow's timer on the revision, | 45's layout             | weakness                 |
+|     | views on the bank read.              |          | against 185.2 ps in the grade, so it |                         |                          |
+|     |                                      |          | holds for an SS access of up to      |                         |                          |
+|     |                                      |          | about 1.5 times the typical one,     |                         |                          |
+|     |                                      |          | about run 31's cover (8.7.1).        |                         |                          |
 +-----+--------------------------------------+----------+--------------------------------------+-------------------------+--------------------------+
 | G28 | The swaps are checked against setup  | Medium   | A swap that breaks a slew or         | sign-off run 45         | passed, hold +7.4 ps at  |
 |     | and hold only; slew, capacitance,    |          | capacitance limit goes back;         | (electrical, slack,     | FF                       |

@@ -697,6 +697,17 @@ Sign-off run 45 of the revision's layout in the working folder ended
 in ``runs/signoff.csv``. Its logic power goal passed at 4.767 mW against
 the bound of 4.995 mW.
 
+Release run 48, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit bfeebeb with the lock beside it, rebuilt releases 1.0 to 1.4
+and the revision and ended ``SIGNOFF PASS`` for all six configurations
+(``capuchin_mmu`` 30 passed, ``_eco1``, ``_eco2`` and ``_eco3`` 32 each,
+``capuchin_mmu_1ghz`` 30 and ``capuchin_mmu_1ghz_lp`` 30), each with its
+figures within 2% of those recorded, the revision's equal to run 45's.
+The grade's routed DEF equals release 1.4's digest. Every own check of the six releases passed on run 48's build but the
+listed misses of section 9.4 and of section 8.4.
+Continuous integration of commit bfeebeb passed its 14 steps in 17
+minutes 6 seconds, beside the start of run 48 (run record 14).
+
 9.3 Targets
 -----------
 
@@ -736,6 +747,9 @@ added.
 * Leakage is measured at SS and 100 °C only, from the state averages of
   the libraries, and the macros' leakage is that of their typical-only
   views.
+* The bank read from the way macros keeps 97.5 ps in the flow's timer on
+  typical-only macro views, against 185.2 ps in the grade, so it holds
+  for an SS access of up to about 1.5 times the typical one (G27).
 * The abstract adds obstructions over the whole block on the RVT cells'
   implant layers ``RVTN`` and ``RVTP``, which carry no routing
   (integration notes, section 15).

@@ -153,6 +153,37 @@ The logic power fell by 0.783 mW (14.1%): 0.237 mW in the clock tree,
 mostly in leakage and the internal power of the SLVT cells that went
 back. The leakage at SS fell by 59.6%.
 
+``make stage-timing``'s script on run 45's routed netlist and hand-off
+SPEF with the grade's functional constraints (the flow's timer, without
+sign-off's derates), beside the grade's run 38:
+
+=============================  =============  ============  ============
+Stage                          Budget (ps)    Run 38 (ps)   Run 45 (ps)
+=============================  =============  ============  ============
+lookup port to ERAT match      63.8           185.8         125.0
+miss controller to ERAT match  17.3           142.4         101.3
+lookup port to SLB match       55.6           179.2         140.5
+miss controller to SLB match   21.7           116.6         96.4
+ERAT match to response         309.0          309.0         144.5
+SLB match to bank request      133.2          249.2         110.4
+crossbar to way macros         281.1          393.9 (est.)  277.8 (est.)
+crossbar to bank registers     341.8          411.3         317.7
+bank read from the way macros  35.3           185.2 (est.)  97.5 (est.)
+bank logic to LRU macro        228.8          320.9 (est.)  164.3 (est.)
+LRU macro to bank logic        340.3          316.4 (est.)  297.3 (est.)
+return crossbar                387.0          325.8         153.1
+response and ERAT fill         9.3            137.9         99.7
+walk request                   280.4          306.4         203.1
+walk response                  71.4           178.6         101.3
+=============================  =============  ============  ============
+
+Every stage keeps over 94 ps in this timer, but the recovery spent the
+bank read's slack on typical-only macro views from 185.2 to 97.5 ps, so
+it holds for an SS access of up to about 1.5 times the typical one
+(specification 8.7.1, review finding G27). A stage-timing run made while
+the revision's build folder was being rebuilt by mistake read release
+1.0's netlist and was discarded.
+
 5 Own checks
 ============
 
@@ -178,3 +209,52 @@ The first run of the views check stopped on the kit's two SIMPLE RVT
 libraries at FF, where the check wanted one. It now reads both, in the
 order in which the views and the flow read them. The sign-off's own
 timing reads the 211120 one.
+
+6 Release run
+=============
+
+Run 48, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit bfeebeb with the lock beside it, rebuilt releases 1.0 to 1.4 and
+the revision and signed off all six configurations with the release
+bars::
+
+    SIGNOFF PASS capuchin_mmu: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+    SIGNOFF PASS capuchin_mmu_eco1: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco2: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_eco3: 32 passed; not applicable: antenna,
+    levels
+    SIGNOFF PASS capuchin_mmu_1ghz: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+    SIGNOFF PASS capuchin_mmu_1ghz_lp: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+The figures of every configuration lie within the record check's 2% of
+``runs/signoff.csv``, the revision's those of run 45, whose threshold
+recovery the clean clone repeated byte for byte (the stage's DEF has run
+45's digest). The grade's routed DEF equals release 1.4's digest. The
+last sign-off ended about 152 minutes after the start. The run's own checks of
+releases 1.0, 1.1 and 1.2 passed, with the routed DEFs of releases 1.0
+and 1.1 equal to their digests. The own checks of release 1.3, of the
+grade and of the revision and the digests of releases 1.2 to 1.4 were run
+on run 48's build folder beside its last sign-offs (``make fix-checks``,
+``grade-checks``, ``lp-checks``, ``check-release-1.3-def`` and
+``check-release-1.4-def``), and all passed but the listed misses::
+
+    own checks of the 1.0 GHz grade passed, but for the listed misses
+    own checks of the low-power revision passed, but for the listed
+    misses
+    listed misses of the low-power revision (signoff/pending):
+    grade-spare-leaves lp-spare-leaves
+
+7 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of commit bfeebeb with an empty home
+folder, beside the first 17 minutes of release run 48: 14 steps passed in
+17 minutes 6 seconds. The revision's placement, its checks, the
+equivalence of its placed netlist to release 1.3's RTL and its early
+sign-off take the place of the grade's, whose stages up to placement
+they repeat.

@@ -64,6 +64,7 @@ last column.
 45  sign-off            fd1e912      +102.6     0        +7.4       1         0        10,128       ``14-low-power.rst``
 46  power run           fd1e912¹     +88.1¹⁶    0        +7.7¹⁶     —         —        —            ``14-low-power.rst``
 47  ECO and GDS         fd1e912¹     +94.7¹⁶    0        +9.6¹⁶     1         —        —            ``14-low-power.rst``
+48  release, all six    bfeebeb      +102.6¹⁷   0        +7.4¹⁷     1¹⁷       0        10,128¹⁷     ``14-low-power.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -84,7 +85,9 @@ figures; those of releases 1.0 to 1.3 equal those of runs 18, 20, 24 and
 29. ¹⁴ The flow's timer on the routed block with a power recovery that
 the repair took back. ¹⁵ Release 1.3's power at TT alone, with the
 measures of the grade's run 38. ¹⁶ The flow's timer on the routed block
-after the threshold recovery.
+after the threshold recovery. ¹⁷ The revision's figures, equal to run
+45's; those of releases 1.0 to 1.4 equal those of runs 18, 20, 24, 29
+and 38.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -124,6 +127,8 @@ went, runs 42 to 44 tried the threshold recovery, the delay cells in the
 hold repair and wider clock spacing on trial layouts, run 45 signed off
 the revision and recorded its figures, run 46 tried the grade's placement
 under the revision's settings, and run 47 a higher routed repair target.
+Run 48 signed off all six releases from a clean clone of commit
+bfeebeb.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

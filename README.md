@@ -11,7 +11,8 @@ specification, interface and integration notes in `doc/` describe it.
 
 ![Routed block of the low-power revision of the 1.0 GHz grade, in release 1.0's outline and pin order](doc/layout_1ghz_lp.png)
 
-**Release 1.5** (the release note, Capuchin-MMU releases, section 9) It adds the low-power revision of the 1.0 GHz
+**Release 1.5 is commit bfeebeb** (the release note, Capuchin-MMU
+releases, section 9). It adds the low-power revision of the 1.0 GHz
 grade, `capuchin_mmu_1ghz_lp`: the grade's function, period, outline,
 pins, macros and limits, with RVT cells where each path keeps its spare
 reach and delay cells for hold, pictured above from run 45. The 1.0 GHz
@@ -22,8 +23,9 @@ grade, `capuchin_mmu_1ghz`, is release 1.4 (section 8), and release 1.3
 
 Figures come from release runs 29 and 39, equal to those that runs 28 and
 38 recorded in `runs/signoff.csv`, and for the revision from sign-off run
-45, which recorded its figures, unless a cell names another source.
-Testbench figures are those of each run's `bench` check.
+45, which recorded them and whose figures release run 48 (commit bfeebeb)
+gave again, unless a cell names another source. Testbench figures are
+those of each run's `bench` check.
 
 | Target | Limit | Release 1.3 (run 29) | 1.0 GHz grade, release 1.4 (run 39) | Low-power revision, release 1.5 (run 45) | Status |
 |---|---|---|---|---|---|
@@ -56,8 +58,11 @@ Testbench figures are those of each run's `bench` check.
 
 ## Open
 
-The sign-off command passes every release. Two own checks of the
-revision and one of the grade miss and stand in `signoff/pending`:
+Release run 48, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of commit bfeebeb, ended `SIGNOFF PASS` for all six configurations, and
+every own check on its build passed but the listed misses. Two
+own checks of the revision and one of the grade miss and stand in
+`signoff/pending`:
 
 - Review finding E1: clusters with no ungated clock leaf within 33.5 µm, 16 of 68 in the grade (worst 86.3 µm, run 38) and 17 of 68 in the revision (worst 87.4 µm, run 45), so the revision's figure is one cluster and 1.1 µm worse than the grade's. The RVT library in the revision's database moves its placement from the grade's (run 45), and with the grade's placement E1 equals the grade's but the logic power, 5.044 mW, misses its goal of 4.995 mW (run 46).
 - Clocking the spare flip-flops from the tree put the grade's tree over its insertion budget (run 35).
@@ -68,6 +73,7 @@ Known weaknesses (the release note, sections 4 to 9, and the design review):
 - M8 and M9 straps over the macros' pin edges, kept in the grade and the revision, and views that no chip top has read.
 - The revision's spare reach keeps one fix of up to two spares in series at each cell's nearest spares; a fix of three spares in series, one that needs more spares of a kind than the nearest cluster holds, or one that adds a new path is not covered, and one port path (`input7003`) keeps the slack of one spare only (specification 8.12.5, review findings G22 to G24).
 - Leakage is measured at SS only, from state averages, and the flow's timer is shown to read below sign-off on the worst paths only.
+- The revision's bank read keeps 97.5 ps on typical-only macro views in the flow's timer, against 185.2 ps in the grade, so it holds for an SS access of up to about 1.5 times the typical one (G27).
 - Released logic that release 1.1's change copies where its cones are too wide to prove equal.
 - A refill granted at or before a configuration write that still installs an entry of the old partition, harmless because entries carry their LPID, and Liberty models of release 1.3 that move by up to 2.3 ps on `ls1_req_ready`.
 
@@ -79,7 +85,7 @@ is a needed tool, which judges the block and is not in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test in three parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 14 steps in 10 minutes 16 seconds on a clean clone of commit 5f6af0c before the revision |
+| `make ci` | the CI test in three parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 14 steps in 17 minutes 6 seconds on a clean clone of commit bfeebeb, beside the start of release run 48 |
 | `make layout`, `make views` | release 1.0 from synthesis to the routed GDS (about 3 minutes on 8 threads), and its hand-off views under `build/views/` |
 | `make eco-layout`, `make eco-views`, `make spare-layout`, `make spare-views`, `make fix-layout`, `make fix-views` | releases 1.1, 1.2 and 1.3, each an ECO stage on the previous release's routed database, with its GDS, and their views under `build/eco1/views/`, `build/eco2/views/` and `build/eco3/views/` (`make fix-synth` synthesizes release 1.3's patched RTL) |
 | `make grade-layout`, `make grade-views` | the 1.0 GHz grade laid out in `build/1ghz` and its views under `build/1ghz/views/` (`grade-synth`, `grade-place`, `grade-cts` and `grade-route` stop earlier) |
@@ -88,12 +94,12 @@ is a needed tool, which judges the block and is not in this repository.
 | `make lp-leakage`, `make lp-cell-reach`, `make power-split`, `make power-estimate` | the revision's leakage at SS against the grade's, its spare reach on each path, the power of a sign-off run by group, unit and clock gate, and the logic power of a trial layout |
 | `make check-views`, `make check-views-defects` | the checks of the views and their defect cases |
 | `make check-release-def`, `make check-release-1.1-def` to `make check-release-1.4-def` | the routed DEFs of releases 1.0 to 1.4 against their committed digests |
-| `make signoff` | a clean rebuild of all six releases, their sign-offs and every own check, about 125 minutes for five in run 39 |
+| `make signoff` | a clean rebuild of all six releases, their sign-offs and every own check, about 150 minutes to the last sign-off in run 48, then the own checks |
 | `make model` | the protocol models and the refill rules that must fail, about 12 minutes (needs the Debian package `rumur`) |
 | `make scan-shift`, `make reset-check`, `make scan-enable-timing` | the scan shift and four-state reset simulations, and setup and hold from `scan_en` in the `shift` mode at SS and FF |
 | `make stage-timing` | the worst setup path of each pipeline stage at SS, for the specification's timing budgets |
 
 `build/` holds every result and is rebuilt from the committed files. The
-revision's figures above come from sign-off run 45 of its layout, which
-this commit builds, the grade's from commit ca70449 and release 1.3's
-from commit e8b8d79.
+revision's figures above come from commit bfeebeb (runs 45 and 48), the
+grade's from commit ca70449 and release 1.3's from commit e8b8d79. The
+commits after bfeebeb change documents and run records only.
