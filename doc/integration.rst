@@ -309,7 +309,8 @@ Macro clock pins               on the leaves of the ``clk`` register tree
 ========
 
 Each clock domain has its own synchronous, active-low reset, and each can be
-asserted alone. ``rst_n`` is timed as an input of ``clk`` with 555 ps of
+asserted alone, spaced from the other as the Capuchin-MMU interface, section
+6, gives. ``rst_n`` is timed as an input of ``clk`` with 555 ps of
 external delay and ``aresetn`` as an input of ``aclk`` with 1,110 ps, so the
 chip must assert and release each synchronously with its clock. Edges k and
 m are the ``clk`` edges at which ``rst_n`` is first sampled low and first

@@ -139,7 +139,8 @@ two ports are independent, and the order of responses between them is free.
 A port accepts one request per cycle while its requests hit the ERAT, so the
 two ports together take at least 1,990 lookups in 1,000 cycles of such
 traffic. After an ERAT miss the port accepts one more request and then holds
-``lsP_req_ready`` low until the edge that registers the answer to the miss.
+``lsP_req_ready`` low up to and including the edge that registers the answer
+to the miss (E6 for an array hit, R+2 for a walk).
 
 2.2 Latency
 -----------
@@ -303,12 +304,14 @@ allowed.
 5.3 Parity-error log
 --------------------
 
-An error is detected at E4 for an array probe and one edge after its
-acceptance for a walker response, whether the response is taken or dropped.
-The first error detected while VALID is 0 is logged, and any error detected
-after it sets OVERFLOW until the next clear. This holds also when a later
-error reaches the ``aclk`` domain before the first has been logged. A read
-whose AR handshake is 8 or more ``clk`` cycles after the detection shows the
+An error is detected two edges after the bank grants an array probe (E5 for
+a lookup) and one edge after its acceptance for a walker response, whether
+the response is taken or dropped. The first error detected while VALID is 0
+is logged, and any error detected after it sets OVERFLOW until the next
+clear. Of errors detected at one edge, the walker's is logged, else the
+lowest bank's, and OVERFLOW is set. This holds also when a later error
+reaches the ``aclk`` domain before the first has been logged. A read whose
+AR handshake is 8 or more ``clk`` cycles after the detection shows the
 error. An error that reaches the log in the ``aclk`` cycle of a clear is
 logged after the clear. An error detected less than 8 ``clk`` cycles before
 a clear may be logged and cleared, or logged after the clear. Errors
@@ -461,6 +464,10 @@ pending. The walker must not answer a walk issued before the power-on reset,
 and a response that still arrives is dropped because its id is not busy. An
 operation accepted before the power-on reset is not acknowledged.
 
+Outside a power-on reset, ``rst_n`` and ``aresetn`` are never low together,
+and ``rst_n`` alone is first sampled low no earlier than ``aclk`` edge n+1
+of an ``aresetn`` alone.
+
 7 Requests that meet
 ====================
 
@@ -501,18 +508,19 @@ is listed below.
 +==========================================+==============================================================+
 | Both ports look up one page that is in   | Both are answered with the same translation. Each port may   |
 | neither the ERAT nor the array, in one   | walk separately. The ERAT ends with one entry for the key,   |
-| cycle or close together.                 | because a fill that matches a valid entry, or the equal fill |
-|                                          | of port 0 in the same cycle, is dropped. The array ends with |
-|                                          | one valid way for the page, because a refill that finds the  |
-|                                          | page in its set is dropped.                                  |
+| cycle or close together.                 | because a fill that matches a valid entry is dropped, and so |
+|                                          | is port 1's fill when port 0 fills an equal key in the same  |
+|                                          | cycle. The array ends with one valid way for the page,       |
+|                                          | because a refill that finds the page in its set is dropped.  |
 +------------------------------------------+--------------------------------------------------------------+
 | A request is accepted behind a miss to   | It waits in the port and is looked up after the miss is      |
 | the same page on one port.               | answered, so it hits the ERAT entry that the miss filled, if |
 |                                          | any, and is answered second.                                 |
 +------------------------------------------+--------------------------------------------------------------+
-| Two misses ask for one bank in one       | The miss ports are granted in round robin. The other one is  |
-| cycle.                                   | granted in a later cycle, which adds one cycle for each lost |
-|                                          | grant.                                                       |
+| Two misses ask for one bank in one       | The miss ports are granted in round robin per bank, in which |
+| cycle.                                   | the port granted last in that bank, alone or not, has the    |
+|                                          | lower priority. The other one is granted in a later cycle,   |
+|                                          | which adds one cycle for each lost grant.                    |
 +------------------------------------------+--------------------------------------------------------------+
 | A refill and a lookup probe meet on one  | A probe granted before the refill reads the set without the  |
 | set.                                     | new entry, misses and walks, and its refill is dropped       |
@@ -579,8 +587,9 @@ is listed below.
 | A reserved maintenance operation (6 or   | No lookup is restarted or changed.                           |
 | 7) meets lookups.                        |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
-| A lookup with ``lsP_req_priv`` = 11      | It is answered with fault 4 at latency 3 and touches no      |
-| meets any other request.                 | ERAT, SLB, array or walker resource.                         |
+| A lookup with ``lsP_req_priv`` = 11      | It is answered with fault 4 at latency 3 unless it waits     |
+| meets any other request.                 | behind a miss on its port, and touches no ERAT, SLB, array   |
+|                                          | or walker resource.                                          |
 +------------------------------------------+--------------------------------------------------------------+
 | A request arrives in the first cycle     | It is accepted at edge m+2 (``clk``) or n+2 (``aclk``) and   |
 | after a reset ends.                      | answered normally.                                           |

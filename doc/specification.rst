@@ -389,8 +389,10 @@ Field       Bits   Meaning
 ==========  =====  ============================================================
 
 A fill takes the first invalid entry, or else the entry at a round-robin
-pointer. When both ports fill in one cycle they take different entries. No
-two valid ERAT entries match one key (section 7.2).
+pointer. The pointer steps by one for each fill request, written or dropped,
+and keeps its place through invalidations. When both ports fill in one cycle
+they take different entries. No two valid ERAT entries match one key
+(section 7.2).
 
 4.4 SLB entry
 -------------
@@ -611,8 +613,8 @@ Op    Name        Data              Restarts  Action
 2     slbia       none              all       Invalidates all SLB and ERAT entries.
 3     tlbie_va    vpn, psize, lpid  matching  Invalidates the ERAT, probes bank hash[1:0] and set hash[9:2] of
                                               the VPN, and clears the ways that match tag, psize and lpid.
-4     tlbie_lpid  lpid              matching  Invalidates the ERAT and sweeps all 256 sets of the four banks
-                                              together, clearing the ways of that lpid.
+4     tlbie_lpid  lpid              matching  Invalidates the ERAT and sweeps sets 0 to 255 in order, in the
+                                              four banks together, clearing the ways of that lpid.
 5     tlbia       none              all       Clears the ERAT, the SLB and the 4,096 array valid bits in one
                                               cycle.
 6, 7  reserved    none              none      No action.
@@ -663,7 +665,8 @@ maintenance stream. Edge a is the edge at which an operation is accepted.
    install that finished before them is seen.
 #. ``mnt_ack_valid`` is set no earlier than two edges after the last ERAT
    invalidation of the operation, and after all its SLB and array changes
-   are done. The acknowledge edge is the edge at which ``mnt_ack_valid`` is
+   are done, except for the acknowledge at edge m+2 of a core reset, which
+   has emptied the ERAT. The acknowledge edge is the edge at which ``mnt_ack_valid`` is
    sampled high, and lookup responses sampled at or after it reflect the
    operation (Capuchin-MMU interface, section 7.1).
 #. ``mnt_req_ready`` stays low in the cycle of the acknowledge and the three
