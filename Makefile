@@ -460,9 +460,10 @@ OWN_CHECKS := check-release-def check-placed check-floorplan check-views scan-sh
 # Release 1.0 is rebuilt and signed off first, then the ECO of release
 # 1.1 on its routed database, the spares of release 1.2 on 1.1's, the
 # metal fix of release 1.3 on 1.2's, the 1.0 GHz grade from release
-# 1.3's RTL and the grade's low-power revision. All six sign-offs and all
-# own checks run, and the target fails at the end when one of them failed
-# (the listed misses are printed, see grade_checks.mk).
+# 1.3's RTL, the grade's low-power revision, and release 1.6's mended RTL
+# on the databases of release 1.3, the grade and the revision. All nine
+# sign-offs and all own checks run, and the target fails at the end when
+# one of them failed (the listed misses are printed, see grade_checks.mk).
 signoff:
 	rm -rf $(BUILD)/*
 	$(MAKE) layout views pin-order
@@ -471,6 +472,7 @@ signoff:
 	$(MAKE) fix-synth fix-layout fix-views
 	$(MAKE) grade-layout grade-views
 	$(MAKE) lp-layout lp-views
+	$(MAKE) mend-sources mend-synth mend-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml $(SIGNOFF_FLAGS) || status=1; \
@@ -478,6 +480,9 @@ signoff:
 	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(LP).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(MEND_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) -j3 $$check CHECK_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
@@ -489,6 +494,7 @@ signoff:
 	$(MAKE) check-release-1.3-def || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) lp-checks || status=1; \
+	$(MAKE) mend-checks || status=1; \
 	exit $$status
 
 .PHONY: scan-shift scan-shift-defects reset-check reset-check-rtl reset-check-netlist reset-check-defect
@@ -1136,20 +1142,22 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # so: $(call ci_passed,NAME)
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
-# Three parts run side by side once the patched sources are written: the
+# Four parts run side by side once the patched sources are written: the
 # bench checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL and
-# testbench) with release 1.3's documents, release 1.0's flow through
-# placement with its checks, and the flow of the grade's low-power
-# revision through placement with its own. The revision's stages up to
-# placement are the grade's, whose own CI steps it takes over. Within a part make stops at the first step that
-# fails, before that step is listed, and make ci fails when a part fails.
-.PHONY: ci ci-benches ci-flow ci-grade
+# testbench) with release 1.3's documents, those of release 1.6 with its
+# planted faults, release 1.0's flow through placement with its checks,
+# and the flow of the grade's low-power revision through placement with
+# its own. The revision's stages up to placement are the grade's, whose
+# own CI steps it takes over. Within a part make stops at the first step
+# that fails, before that step is listed, and make ci fails when a part
+# fails.
+.PHONY: ci ci-benches ci-mend ci-flow ci-grade
 
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
 	@rm -f $(CI_PASSED)
-	$(MAKE) eco-sources fix-sources
-	$(MAKE) -j3 --output-sync=line ci-benches ci-flow ci-grade
+	$(MAKE) eco-sources fix-sources mend-sources
+	$(MAKE) -j4 --output-sync=line ci-benches ci-mend ci-flow ci-grade
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 ci-benches:
@@ -1163,6 +1171,10 @@ ci-benches:
 	@$(call ci_passed,bench checks and planted faults of release 1.3)
 	$(MAKE) fix-rules
 	@$(call ci_passed,rules of release 1.3 in the documents)
+
+ci-mend:
+	$(SIGNOFF) run signoff/$(DESIGN)_$(MEND).toml --only $(CI_CHECKS),faults --out $(BUILD)/signoff/ci_$(MEND)
+	@$(call ci_passed,bench checks and planted faults of release 1.6)
 
 ci-flow:
 	$(MAKE) place
@@ -1191,3 +1203,4 @@ clean:
 include reach_rule.mk
 include lp.mk
 include grade.mk
+include mend.mk

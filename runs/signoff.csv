@@ -39,6 +39,26 @@ capuchin_mmu_1ghz,setup_slack_ns,0.126831
 capuchin_mmu_1ghz,synth_cells,50539
 capuchin_mmu_1ghz,timed_endpoints,74167
 capuchin_mmu_1ghz,wire_length_um,829696
+capuchin_mmu_1ghz_eco4,bench_bank0_miss_latency,7
+capuchin_mmu_1ghz_eco4,bench_bank1_miss_latency,7
+capuchin_mmu_1ghz_eco4,bench_bank2_miss_latency,7
+capuchin_mmu_1ghz_eco4,bench_bank3_miss_latency,7
+capuchin_mmu_1ghz_eco4,bench_cycles,34533
+capuchin_mmu_1ghz_eco4,bench_erat_hit_latency,3
+capuchin_mmu_1ghz_eco4,bench_lookups_per_kcycle,2000
+capuchin_mmu_1ghz_eco4,bench_lpid_sweep_cycles,260
+capuchin_mmu_1ghz_eco4,cell_area_um2,10436.5
+capuchin_mmu_1ghz_eco4,core_area_um2,59357.9
+capuchin_mmu_1ghz_eco4,die_area_um2,61524.9
+capuchin_mmu_1ghz_eco4,excepted_endpoints,0
+capuchin_mmu_1ghz_eco4,exceptions,1
+capuchin_mmu_1ghz_eco4,hold_slack_ns,0.006625
+capuchin_mmu_1ghz_eco4,period_ns,1
+capuchin_mmu_1ghz_eco4,power_mw,127.9
+capuchin_mmu_1ghz_eco4,setup_slack_ns,0.126831
+capuchin_mmu_1ghz_eco4,synth_cells,50539
+capuchin_mmu_1ghz_eco4,timed_endpoints,74167
+capuchin_mmu_1ghz_eco4,wire_length_um,829696
 capuchin_mmu_1ghz_lp,bench_bank0_miss_latency,7
 capuchin_mmu_1ghz_lp,bench_bank1_miss_latency,7
 capuchin_mmu_1ghz_lp,bench_bank2_miss_latency,7
@@ -60,6 +80,27 @@ capuchin_mmu_1ghz_lp,setup_slack_ns,0.102562
 capuchin_mmu_1ghz_lp,synth_cells,50539
 capuchin_mmu_1ghz_lp,timed_endpoints,74167
 capuchin_mmu_1ghz_lp,wire_length_um,832862
+capuchin_mmu_1ghz_lp_eco4,bench_bank0_miss_latency,7
+capuchin_mmu_1ghz_lp_eco4,bench_bank1_miss_latency,7
+capuchin_mmu_1ghz_lp_eco4,bench_bank2_miss_latency,7
+capuchin_mmu_1ghz_lp_eco4,bench_bank3_miss_latency,7
+capuchin_mmu_1ghz_lp_eco4,bench_cycles,34533
+capuchin_mmu_1ghz_lp_eco4,bench_erat_hit_latency,3
+capuchin_mmu_1ghz_lp_eco4,bench_lookups_per_kcycle,2000
+capuchin_mmu_1ghz_lp_eco4,bench_lpid_sweep_cycles,260
+capuchin_mmu_1ghz_lp_eco4,cell_area_um2,10127.7
+capuchin_mmu_1ghz_lp_eco4,core_area_um2,59357.9
+capuchin_mmu_1ghz_lp_eco4,die_area_um2,61524.9
+capuchin_mmu_1ghz_lp_eco4,excepted_endpoints,0
+capuchin_mmu_1ghz_lp_eco4,exceptions,1
+capuchin_mmu_1ghz_lp_eco4,hold_slack_ns,0.007393
+capuchin_mmu_1ghz_lp_eco4,logic_power_mw,4.76667
+capuchin_mmu_1ghz_lp_eco4,period_ns,1
+capuchin_mmu_1ghz_lp_eco4,power_mw,127.117
+capuchin_mmu_1ghz_lp_eco4,setup_slack_ns,0.102562
+capuchin_mmu_1ghz_lp_eco4,synth_cells,50539
+capuchin_mmu_1ghz_lp_eco4,timed_endpoints,74167
+capuchin_mmu_1ghz_lp_eco4,wire_length_um,832862
 capuchin_mmu_eco1,bench_bank0_miss_latency,7
 capuchin_mmu_eco1,bench_bank1_miss_latency,7
 capuchin_mmu_eco1,bench_bank2_miss_latency,7
@@ -120,3 +161,23 @@ capuchin_mmu_eco3,setup_slack_ns,0.109543
 capuchin_mmu_eco3,synth_cells,50482
 capuchin_mmu_eco3,timed_endpoints,74167
 capuchin_mmu_eco3,wire_length_um,813963
+capuchin_mmu_eco4,bench_bank0_miss_latency,7
+capuchin_mmu_eco4,bench_bank1_miss_latency,7
+capuchin_mmu_eco4,bench_bank2_miss_latency,7
+capuchin_mmu_eco4,bench_bank3_miss_latency,7
+capuchin_mmu_eco4,bench_cycles,34533
+capuchin_mmu_eco4,bench_erat_hit_latency,3
+capuchin_mmu_eco4,bench_lookups_per_kcycle,2000
+capuchin_mmu_eco4,bench_lpid_sweep_cycles,260
+capuchin_mmu_eco4,cell_area_um2,10238.3
+capuchin_mmu_eco4,core_area_um2,59357.9
+capuchin_mmu_eco4,die_area_um2,61524.9
+capuchin_mmu_eco4,excepted_endpoints,0
+capuchin_mmu_eco4,exceptions,1
+capuchin_mmu_eco4,hold_slack_ns,0.007626
+capuchin_mmu_eco4,period_ns,1.111
+capuchin_mmu_eco4,power_mw,114.81
+capuchin_mmu_eco4,setup_slack_ns,0.109543
+capuchin_mmu_eco4,synth_cells,50482
+capuchin_mmu_eco4,timed_endpoints,74167
+capuchin_mmu_eco4,wire_length_um,813963
