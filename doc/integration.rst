@@ -814,7 +814,20 @@ views are written by ``make lp-views`` into ``build/1ghz_lp/views``.
   grade's types.
 * Hold: +7.4 ps at FF at worst (run 45).
 
-16 Not checked
+16 Release 1.6
+==============
+
+Release 1.6 (Capuchin-MMU releases, section 10) corrects one assertion of
+``u_maint`` in the RTL and changes nothing that the chip sees. Its
+netlists and routed databases are those of release 1.3, the 1.0 GHz grade
+and the low-power revision, byte for byte, so the views of sections 13 to
+15 serve it unchanged. A chip simulation that reads the block's RTL takes
+release 1.6's sources, which ``make mend-sources`` writes under
+``build/eco4/rtl``, because the assertion of earlier releases stops a
+simulation at a legal one-cycle ``rst_n`` that meets an operation's
+acceptance.
+
+17 Not checked
 ==============
 
 The items below were not checked in the release.

@@ -753,3 +753,87 @@ added.
 * The abstract adds obstructions over the whole block on the RVT cells'
   implant layers ``RVTN`` and ``RVTP``, which carry no routing
   (integration notes, section 15).
+
+10 Release 1.6
+==============
+
+10.1 Change
+-----------
+
+Release 1.6 corrects an assertion of ``u_maint`` that failed on a legal
+input. An operation accepted at the edge k at which a one-cycle ``rst_n``
+is first sampled low (for an slbie, one edge after its acceptance) has its
+ERAT invalidation at edge k+1 and its acknowledge, which ends the core
+reset, sampled at m+2 = k+3, as the interface, section 6, gives. The
+assertion held every acknowledge two edges away from the operation's ERAT
+invalidations, and stopped the simulation there. It now leaves out the
+acknowledge that ends a core reset, which follows a reset that has
+emptied the ERAT, and specification 7.2, rule 6, says so. The other
+assertions of ``u_maint`` around the acknowledge and the reset exit are
+disabled while the reset is held, hold at a one-cycle reset and are
+unchanged.
+
+The change comes as patches in ``eco/eco4``, applied on top of release
+1.3's to a copy of the released sources (``make mend-sources``):
+``rtl.patch`` (the assertion and the comment of the acknowledge) and
+``tb.patch`` (the directed case ``race_short_reset`` of the ``races``
+run). The assertion is not synthesized, so the mended RTL gives the
+netlists of release 1.3, the 1.0 GHz grade and the low-power revision
+byte for byte, each with its own settings (``make mend-netlists``). The
+ECO stage reads each of those routed databases and writes it again, and
+its DEF and netlist equal the release's byte for byte (``make
+mend-same-layout``). Release 1.6 therefore carries three layouts, each
+the earlier release's, signed off against the mended RTL and testbench.
+
+=============================  ===================================  ====================================
+Level                          Configuration                        Routed database
+=============================  ===================================  ====================================
+900 MHz                        ``capuchin_mmu_eco4.toml``           release 1.3's
+1.0 GHz grade                  ``capuchin_mmu_1ghz_eco4.toml``      release 1.4's
+Low-power revision             ``capuchin_mmu_1ghz_lp_eco4.toml``   release 1.5's
+=============================  ===================================  ====================================
+
+Releases 1.0 to 1.5 are unchanged, and a clean build gives their routed
+DEFs, which ``make check-release-def`` and ``make check-release-1.1-def``
+to ``make check-release-1.5-def`` compare with their digests. Their RTL
+keeps the old assertion. The stage's record is
+``runs/15-release-1.6.rst``.
+
+10.2 Sign-off
+-------------
+
+Sign-off runs 49, 50 and 51 in the working folder, on a clean build of
+every release on the same machine, ended ``SIGNOFF PASS
+capuchin_mmu_eco4: 31 passed``, ``SIGNOFF PASS capuchin_mmu_1ghz_eco4: 30
+passed`` and ``SIGNOFF PASS capuchin_mmu_1ghz_lp_eco4: 30 passed`` and
+recorded their figures in ``runs/signoff.csv``. Each figure there equals
+that of the release whose database the level carries (runs 28, 38 and
+45). The three planted faults of the change each fail the bench, and
+``make mend-bench-defect`` shows release 1.5's RTL stopping at the
+assertion in the new case. Release 1.6's own checks (``make mend-checks``) passed on
+the same build. ``make signoff`` with all nine configurations has not been
+run as a whole.
+
+10.3 Targets
+------------
+
+Every figure of the three levels equals that of the release whose
+database it carries (sections 7.3, 8.3 and 9.3), and the bench's
+figures are unchanged: ERAT-hit latency 3, miss latency 7 in each bank,
+2,000 lookups per 1,000 cycles and a partition sweep of 260 cycles.
+
+10.4 Known limits
+-----------------
+
+The limits of sections 7.4, 8.4 and 9.4 hold for the three levels, and
+the items below are added.
+
+* The sign-off command's frozen check compares the routed netlist with
+  the release's (ports, netlist, clock tree and logic). It takes a start
+  DEF equal to the final one for the final DEF itself and cannot read the
+  flow's database, so the placement, wires, pins and outline are held by
+  ``make mend-same-layout`` alone.
+* The directed case runs one-cycle resets at the acceptance of each
+  operation and up to seven edges after it. Resets of ``rst_n`` that meet
+  an ``aresetn`` alone closer than the interface, section 6, allows are
+  outside the testbench and the documents.

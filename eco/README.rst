@@ -22,15 +22,36 @@ File                        Content
                             sign-off run 16 (``make check-release-def``)
 ``release-1.1.sha256``      SHA-256 digest of release 1.1's routed DEF, from
                             sign-off run 20 (``make check-release-1.1-def``)
-``eco1/rtl.patch``          release 1.1, error injection that a dropped
-                            refill keeps
+``release-1.2.sha256``      release 1.2's routed DEF
+                            (``make check-release-1.2-def``)
+``release-1.3.sha256``      release 1.3's routed DEF
+                            (``make check-release-1.3-def``)
+``release-1.4.sha256``      release 1.4's routed DEF, the grade's
+                            (``make check-release-1.4-def``)
+``release-1.5.sha256``      release 1.5's routed DEF, the revision's
+                            (``make check-release-1.5-def``)
+``eco1/rtl.patch``          release 1.1, error injection that a dropped refill
+                            keeps
 ``eco1/tb.patch``           release 1.1, directed cases of the testbench
+``eco1/faults.sh``          release 1.1, faults planted in its change
 ``eco2/spares.tcl``         release 1.2, spare cell plan: cluster contents,
                             ties, reach and cluster grid
 ``eco2/spare_map.txt``      release 1.2, released cell functions built from
                             spare kinds, for the sizing cases
-``eco2/d3_fix.txt``         release 1.2, gates of review finding D3's fix,
-                            a sizing case
+``eco2/d3_fix.txt``         release 1.2, gates of review finding D3's fix, a
+                            sizing case
+``eco3/rtl.patch``          release 1.3, the refill hold of review finding D3
+``eco3/tb.patch``           release 1.3, directed cases of the testbench
+``eco3/rules.patch``        release 1.3, the rules that the fix changes in the
+                            documents
+``eco3/gates.txt``          release 1.3, the spares' kinds and the released
+                            pins they join
+``eco3/faults.sh``          release 1.3, faults planted in its change
+``eco4/rtl.patch``          release 1.6, the acknowledge assertion after a
+                            core reset
+``eco4/tb.patch``           release 1.6, one-cycle core resets at an
+                            operation's acceptance
+``eco4/faults.sh``          release 1.6, faults planted in its change
 ==========================  ==================================================
 
 The layout stage (``make eco-layout``, ``flow/functional_eco.tcl``) takes
@@ -56,3 +77,22 @@ sizing cases onto the spares (``make spare-fit``).
 ``signoff/capuchin_mmu_eco2.toml`` signs the result off with the same
 limits and a ``[frozen]`` table that keeps the whole netlist but the
 spares.
+
+Release 1.3 fixes review finding D3 in the V1, M2, V2 and M3 masks of
+release 1.2's routed database. Its stage (``make fix-layout``,
+``scripts/metal_eco.py`` and ``flow/metal_route.tcl``) joins three spares
+to the released pins of ``eco3/gates.txt``, routes the new nets on M2
+and M3 in a scratch database with every other wire held, and splices
+them into release 1.2's DEF. ``signoff/capuchin_mmu_eco3.toml`` signs
+the result off with a ``[frozen]`` table of the other masks.
+
+Release 1.6 corrects an assertion of the maintenance unit, which no
+netlist holds. ``make mend-synth`` synthesizes the patched RTL with the
+settings of release 1.3, the 1.0 GHz grade and its low-power revision,
+and ``make mend-netlists`` finds each netlist equal to the released one
+byte for byte. The stage (``make mend-layout``, ``flow/mend_eco.tcl``)
+then reads each released routed database and writes it again, and its
+DEF and netlist must equal the release's. The three configurations
+``signoff/capuchin_mmu_eco4.toml``, ``capuchin_mmu_1ghz_eco4.toml`` and
+``capuchin_mmu_1ghz_lp_eco4.toml`` sign the mended RTL off on those
+databases.

@@ -65,6 +65,9 @@ last column.
 46  power run           fd1e912¹     +88.1¹⁶    0        +7.7¹⁶     —         —        —            ``14-low-power.rst``
 47  ECO and GDS         fd1e912¹     +94.7¹⁶    0        +9.6¹⁶     1         —        —            ``14-low-power.rst``
 48  release, all six    bfeebeb      +102.6¹⁷   0        +7.4¹⁷     1¹⁷       0        10,128¹⁷     ``14-low-power.rst``
+49  ECO sign-off        2e30d5b      +109.5     0        +7.6       0         0        10,238       ``15-release-1.6.rst``
+50  ECO sign-off        2e30d5b      +126.8     0        +6.6       3         0        10,436       ``15-release-1.6.rst``
+51  ECO sign-off        2e30d5b      +102.6     0        +7.4       1         0        10,128       ``15-release-1.6.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -128,7 +131,9 @@ hold repair and wider clock spacing on trial layouts, run 45 signed off
 the revision and recorded its figures, run 46 tried the grade's placement
 under the revision's settings, and run 47 a higher routed repair target.
 Run 48 signed off all six releases from a clean clone of commit
-bfeebeb.
+bfeebeb. Runs 49, 50 and 51 signed off release 1.6 in the working folder
+on the databases of release 1.3, the grade and the revision, whose
+figures they equal.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

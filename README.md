@@ -11,18 +11,21 @@ specification, interface and integration notes in `doc/` describe it.
 
 ![Routed block of the low-power revision of the 1.0 GHz grade, in release 1.0's outline and pin order](doc/layout_1ghz_lp.png)
 
-**Release 1.5 is commit bfeebeb** (the release note, Capuchin-MMU
-releases, section 9). It adds the low-power revision of the 1.0 GHz
-grade, `capuchin_mmu_1ghz_lp`: the grade's function, period, outline,
-pins, macros and limits, with RVT cells where each path keeps its spare
-reach and delay cells for hold, pictured above from run 45. The 1.0 GHz
-grade, `capuchin_mmu_1ghz`, is release 1.4 (section 8), and release 1.3
-(900 MHz, section 7) stands unchanged.
+**Release 1.6** (the release note, Capuchin-MMU releases, section 10)
+mends an assertion of the maintenance unit that stopped simulation at a
+legal one-cycle core reset. It changes no gate, so it carries the
+released layouts of release 1.3 (900 MHz, section 7), of the 1.0 GHz
+grade `capuchin_mmu_1ghz` (release 1.4, section 8) and of its low-power
+revision `capuchin_mmu_1ghz_lp` (release 1.5, section 9), pictured
+above from run 45, each signed off again against the mended RTL in runs
+49 to 51 with the same figures.
 
 ## Targets and results
 
-Figures come from release runs 29 and 39, equal to those that runs 28 and
-38 recorded in `runs/signoff.csv`, and for the revision from sign-off run
+Release 1.6's sign-off runs 49, 50 and 51 give every figure below
+again, on the mended RTL. Figures come from release runs 29 and 39, equal
+to those that runs 28 and 38 recorded in `runs/signoff.csv`, and for the
+revision from sign-off run
 45, which recorded them and whose figures release run 48 (commit bfeebeb)
 gave again, unless a cell names another source. Testbench figures are
 those of each run's `bench` check.
@@ -59,15 +62,21 @@ those of each run's `bench` check.
 ## Open
 
 Release run 48, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of commit bfeebeb, ended `SIGNOFF PASS` for all six configurations, and
-every own check on its build passed but the listed misses. Two
+of commit bfeebeb, ended `SIGNOFF PASS` for all six configurations of
+releases 1.0 to 1.5, and every own check on its build passed but the
+listed misses. Release 1.6's three configurations ended `SIGNOFF PASS` in
+runs 49 to 51 in the working folder (31, 30 and 30 checks), and its own
+checks (`make mend-checks`) passed; `make signoff` with all nine
+configurations has not been run as a whole. Two
 own checks of the revision and one of the grade miss and stand in
 `signoff/pending`:
 
 - Review finding E1: clusters with no ungated clock leaf within 33.5 µm, 16 of 68 in the grade (worst 86.3 µm, run 38) and 17 of 68 in the revision (worst 87.4 µm, run 45), so the revision's figure is one cluster and 1.1 µm worse than the grade's. The RVT library in the revision's database moves its placement from the grade's (run 45), and with the grade's placement E1 equals the grade's but the logic power, 5.044 mW, misses its goal of 4.995 mW (run 46).
 - Clocking the spare flip-flops from the tree put the grade's tree over its insertion budget (run 35).
 
-Known weaknesses (the release note, sections 4 to 9, and the design review):
+Known weaknesses (the release note, sections 4 to 10, and the design review):
+
+- Release 1.6's sign-off compares each routed netlist with the release's, but not its placement and wires, because the command takes a byte-equal start DEF for the final layout itself and cannot read the router's database; `make mend-same-layout` holds the DEFs equal byte for byte instead. Releases 1.0 to 1.5 keep the old assertion in their RTL.
 
 - Thin hold margins (+7.6 ps in release 1.3, +6.6 ps in the grade, +7.4 ps in the revision), and timing and power that rest on typical-only macro views, so they are estimates.
 - M8 and M9 straps over the macros' pin edges, kept in the grade and the revision, and views that no chip top has read.
@@ -85,21 +94,22 @@ is a needed tool, which judges the block and is not in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test in three parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 14 steps in 17 minutes 6 seconds on a clean clone of commit bfeebeb, beside the start of release run 48 |
+| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 14 steps in 17 minutes 6 seconds on a clean clone of commit bfeebeb, beside the start of release run 48 |
 | `make layout`, `make views` | release 1.0 from synthesis to the routed GDS (about 3 minutes on 8 threads), and its hand-off views under `build/views/` |
 | `make eco-layout`, `make eco-views`, `make spare-layout`, `make spare-views`, `make fix-layout`, `make fix-views` | releases 1.1, 1.2 and 1.3, each an ECO stage on the previous release's routed database, with its GDS, and their views under `build/eco1/views/`, `build/eco2/views/` and `build/eco3/views/` (`make fix-synth` synthesizes release 1.3's patched RTL) |
 | `make grade-layout`, `make grade-views` | the 1.0 GHz grade laid out in `build/1ghz` and its views under `build/1ghz/views/` (`grade-synth`, `grade-place`, `grade-cts` and `grade-route` stop earlier) |
 | `make lp-layout`, `make lp-views` | the low-power revision laid out in `build/1ghz_lp`, with its threshold recovery ahead of the final database, and its views under `build/1ghz_lp/views/` |
-| `make eco-checks`, `make spare-checks`, `make fix-checks`, `make grade-checks`, `make lp-checks` | the own checks of releases 1.1, 1.2, 1.3, the grade and the revision, whose listed misses print as such |
+| `make mend-sources`, `make mend-synth`, `make mend-layout` | release 1.6: the patched sources under `build/eco4/`, the mended RTL synthesized with the settings of release 1.3, the grade and the revision, and the released databases written again (the views are the releases' own) |
+| `make eco-checks`, `make spare-checks`, `make fix-checks`, `make grade-checks`, `make lp-checks`, `make mend-checks` | the own checks of releases 1.1, 1.2, 1.3, the grade, the revision and release 1.6, whose listed misses print as such |
 | `make lp-leakage`, `make lp-cell-reach`, `make power-split`, `make power-estimate` | the revision's leakage at SS against the grade's, its spare reach on each path, the power of a sign-off run by group, unit and clock gate, and the logic power of a trial layout |
 | `make check-views`, `make check-views-defects` | the checks of the views and their defect cases |
-| `make check-release-def`, `make check-release-1.1-def` to `make check-release-1.4-def` | the routed DEFs of releases 1.0 to 1.4 against their committed digests |
-| `make signoff` | a clean rebuild of all six releases, their sign-offs and every own check, about 150 minutes to the last sign-off in run 48, then the own checks |
+| `make check-release-def`, `make check-release-1.1-def` to `make check-release-1.5-def` | the routed DEFs of releases 1.0 to 1.5 against their committed digests |
+| `make signoff` | a clean rebuild of every release, the nine sign-offs and every own check; the six of releases 1.0 to 1.5 took about 150 minutes in run 48, and release 1.6's three took 65 minutes in runs 49 to 51 |
 | `make model` | the protocol models and the refill rules that must fail, about 12 minutes (needs the Debian package `rumur`) |
 | `make scan-shift`, `make reset-check`, `make scan-enable-timing` | the scan shift and four-state reset simulations, and setup and hold from `scan_en` in the `shift` mode at SS and FF |
 | `make stage-timing` | the worst setup path of each pipeline stage at SS, for the specification's timing budgets |
 
 `build/` holds every result and is rebuilt from the committed files. The
 revision's figures above come from commit bfeebeb (runs 45 and 48), the
-grade's from commit ca70449 and release 1.3's from commit e8b8d79. The
-commits after bfeebeb change documents and run records only.
+grade's from commit ca70449 and release 1.3's from commit e8b8d79, and
+release 1.6's runs 49 to 51 from commit 2e30d5b gave them again.
