@@ -811,8 +811,14 @@ that of the release whose database the level carries (runs 28, 38 and
 45). The three planted faults of the change each fail the bench, and
 ``make mend-bench-defect`` shows release 1.5's RTL stopping at the
 assertion in the new case. Release 1.6's own checks (``make mend-checks``) passed on
-the same build. ``make signoff`` with all nine configurations has not been
-run as a whole.
+the same build. Run 52 on a clean clone of commit 30566f9 rebuilt every
+release's layout, whose routed DEFs equal the digests of releases 1.0 to
+1.5, made release 1.6 and ran its three configurations with
+``--release``: ``SIGNOFF PASS`` with 32, 31 and 31 checks passed, each
+record check within the figures of runs 49 to 51, and ``make
+mend-checks`` passed. ``make signoff`` with all nine configurations has
+not been run as a whole. Continuous integration of commit 30566f9 passed
+its 15 steps in 14 minutes 44 seconds beside run 52.
 
 10.3 Targets
 ------------

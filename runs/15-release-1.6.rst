@@ -3,7 +3,7 @@
 .. ------------------------------------------------------------------
 
 =====================================================
-Runs 49 to 51: the acknowledge assertion, release 1.6
+Runs 49 to 52: the acknowledge assertion, release 1.6
 =====================================================
 
 1 The failure
@@ -132,10 +132,26 @@ bank, the lookups per 1,000 cycles and the sweep's cycles. Coverage in
 run 49 is 98.85% of lines and 97.99% of branches, and every mutant and
 the three planted faults are caught.
 
+Run 52 repeated the release on a clean clone of commit 30566f9: the
+layouts of every release from synthesis (16 minutes), whose routed DEFs
+equal the digests of releases 1.0 to 1.5, then ``make mend-sources
+mend-synth mend-layout``, the three configurations with ``--release``
+and ``make mend-checks``, 75 minutes in all::
+
+    SIGNOFF PASS capuchin_mmu_eco4: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS capuchin_mmu_1ghz_eco4: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS capuchin_mmu_1ghz_lp_eco4: 31 passed; not applicable: antenna, levels, faults
+    own checks of release 1.6 passed: mend-netlists mend-same-layout check-release-1.3-def check-release-1.4-def check-release-1.5-def mend-reset-check mend-bench-defect
+
+Continuous integration of commit 30566f9, with release 1.6's bench,
+coverage, mutants and faults as a fourth part, passed 15 steps in 14
+minutes 44 seconds beside run 52.
+
 5 Not run
 =========
 
-``make signoff`` was not run as a whole with the nine configurations.
+``make signoff`` was not run as a whole with the nine configurations;
+run 52 is its release 1.6 part.
 The six sign-offs of releases 1.0 to 1.5 were not repeated, since their
 inputs are unchanged and their routed DEFs match the digests, and the
 own checks of releases 1.1 to 1.5 (``make eco-checks`` to ``make

@@ -68,6 +68,7 @@ last column.
 49  ECO sign-off        2e30d5b      +109.5     0        +7.6       0         0        10,238       ``15-release-1.6.rst``
 50  ECO sign-off        2e30d5b      +126.8     0        +6.6       3         0        10,436       ``15-release-1.6.rst``
 51  ECO sign-off        2e30d5b      +102.6     0        +7.4       1         0        10,128       ``15-release-1.6.rst``
+52  release 1.6         30566f9      +109.5¹⁸   0        +7.6¹⁸     0¹⁸       0        10,238¹⁸     ``15-release-1.6.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -90,7 +91,8 @@ the repair took back. ¹⁵ Release 1.3's power at TT alone, with the
 measures of the grade's run 38. ¹⁶ The flow's timer on the routed block
 after the threshold recovery. ¹⁷ The revision's figures, equal to run
 45's; those of releases 1.0 to 1.4 equal those of runs 18, 20, 24, 29
-and 38.
+and 38. ¹⁸ Release 1.6 at 900 MHz; the grade's and the revision's equal
+runs 50 and 51.
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -133,7 +135,8 @@ under the revision's settings, and run 47 a higher routed repair target.
 Run 48 signed off all six releases from a clean clone of commit
 bfeebeb. Runs 49, 50 and 51 signed off release 1.6 in the working folder
 on the databases of release 1.3, the grade and the revision, whose
-figures they equal.
+figures they equal. Run 52 repeated the three with ``--release`` on a
+clean clone of commit 30566f9.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

@@ -65,8 +65,10 @@ Release run 48, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
 of commit bfeebeb, ended `SIGNOFF PASS` for all six configurations of
 releases 1.0 to 1.5, and every own check on its build passed but the
 listed misses. Release 1.6's three configurations ended `SIGNOFF PASS` in
-runs 49 to 51 in the working folder (31, 30 and 30 checks), and its own
-checks (`make mend-checks`) passed; `make signoff` with all nine
+runs 49 to 51 in the working folder, and again with `--release` in run
+52 on a clean clone of commit 30566f9 (32, 31 and 31 checks, figures
+within the record), where its own checks (`make mend-checks`) and the
+digests of releases 1.0 to 1.5 passed. `make signoff` with all nine
 configurations has not been run as a whole. Two
 own checks of the revision and one of the grade miss and stand in
 `signoff/pending`:
@@ -94,7 +96,7 @@ is a needed tool, which judges the block and is not in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 14 steps in 17 minutes 6 seconds on a clean clone of commit bfeebeb, beside the start of release run 48 |
+| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 15 steps in 14 minutes 44 seconds on a clean clone of commit 30566f9, beside the start of run 52 |
 | `make layout`, `make views` | release 1.0 from synthesis to the routed GDS (about 3 minutes on 8 threads), and its hand-off views under `build/views/` |
 | `make eco-layout`, `make eco-views`, `make spare-layout`, `make spare-views`, `make fix-layout`, `make fix-views` | releases 1.1, 1.2 and 1.3, each an ECO stage on the previous release's routed database, with its GDS, and their views under `build/eco1/views/`, `build/eco2/views/` and `build/eco3/views/` (`make fix-synth` synthesizes release 1.3's patched RTL) |
 | `make grade-layout`, `make grade-views` | the 1.0 GHz grade laid out in `build/1ghz` and its views under `build/1ghz/views/` (`grade-synth`, `grade-place`, `grade-cts` and `grade-route` stop earlier) |
@@ -112,4 +114,6 @@ is a needed tool, which judges the block and is not in this repository.
 `build/` holds every result and is rebuilt from the committed files. The
 revision's figures above come from commit bfeebeb (runs 45 and 48), the
 grade's from commit ca70449 and release 1.3's from commit e8b8d79, and
-release 1.6's runs 49 to 51 from commit 2e30d5b gave them again.
+release 1.6's runs 49 to 51 from commit 2e30d5b and run 52 from commit
+30566f9 gave them again. The commits after 30566f9 change documents and
+run records only.
