@@ -4,14 +4,16 @@
 
 # Release 1.6 corrects an assertion of the maintenance unit, which no
 # netlist holds. Its RTL and testbench are release 1.3's patched sources
-# with the patches in eco/eco4 on top, and it is signed off on the routed
-# databases of release 1.3, the 1.0 GHz grade and its low-power revision,
-# which it leaves as they are. Its syntheses must equal the released
-# ones byte for byte, so that no layout changes.
+# with the patches in eco/eco4 on top, and its testbench then takes the
+# AXI address decode test (tests/axi_decode.patch). It is signed off on
+# the routed databases of release 1.3, the 1.0 GHz grade and its
+# low-power revision, which it leaves as they are. Its syntheses must
+# equal the released ones byte for byte, so that no layout changes.
 MEND              := eco4
 MEND_DIR          := eco/$(MEND)
 MEND_BUILD        := $(BUILD)/$(MEND)
 MEND_DESIGN       := $(MEND_BUILD)/design.json
+MEND_BENCH_PATCH  := tests/axi_decode.patch
 MEND_GRADE_DESIGN := $(MEND_BUILD)/1ghz/design.json
 MEND_CONFIGS      := $(DESIGN)_$(MEND) $(DESIGN)_1ghz_$(MEND) $(DESIGN)_1ghz_lp_$(MEND)
 
@@ -22,11 +24,11 @@ MEND_CONFIGS      := $(DESIGN)_$(MEND) $(DESIGN)_1ghz_$(MEND) $(DESIGN)_1ghz_lp_
 # Sources
 # ------------------------------------------------------------------
 
-$(MEND_DESIGN): $(FIX_DESIGN) $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch
+$(MEND_DESIGN): $(FIX_DESIGN) $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch $(MEND_BENCH_PATCH)
 	rm -rf $(MEND_BUILD)/rtl $(MEND_BUILD)/tb
 	mkdir -p $(MEND_BUILD)
 	cp -r $(FIX_BUILD)/rtl $(FIX_BUILD)/tb $(MEND_BUILD)/
-	for patch in $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch; do \
+	for patch in $(MEND_DIR)/rtl.patch $(MEND_DIR)/tb.patch $(MEND_BENCH_PATCH); do \
 	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(MEND_BUILD) < $$patch || exit 1; \
 	done
 	sed -i 's#^$(FIX_BUILD)/rtl/#$(MEND_BUILD)/rtl/#' $(MEND_BUILD)/rtl/files.f

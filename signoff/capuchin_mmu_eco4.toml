@@ -119,6 +119,23 @@ build = "sh eco/eco4/faults.sh exit_from_stage"
 fails = "bench"
 
 # ------------------------------------------------------------------
+# Faults in the register decode
+# ------------------------------------------------------------------
+
+# The register offsets' decode, planted in release 1.6's sources: bit
+# 11 of the read or the write address is left out, so that an unmapped
+# offset from 0x800 to 0x80C aliases a register
+[[fault]]
+name  = "read_decode_bit11"
+build = "patch -p1 -s --fuzz=0 -d build/eco4 < tests/faults/read_decode_bit11.patch"
+fails = "bench"
+
+[[fault]]
+name  = "write_decode_bit11"
+build = "patch -p1 -s --fuzz=0 -d build/eco4 < tests/faults/write_decode_bit11.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
 
