@@ -843,3 +843,27 @@ the items below are added.
   operation and up to seven edges after it. Resets of ``rst_n`` that meet
   an ``aresetn`` alone closer than the interface, section 6, allows are
   outside the testbench and the documents.
+
+10.5 Testbench after the release
+--------------------------------
+
+After commit 30566f9, release 1.6's testbench takes a test of the AXI
+register decode, ``tests/axi_decode.patch``, after ``eco/eco4/tb.patch``.
+It reads every register's offset with one of address bits 11 to 2
+inverted, writes each of these offsets that is unmapped, and reads the
+four registers after each write, with LPID, ENABLE and INJECT holding
+values other than 0 (run record 16). The planted faults
+``read_decode_bit11`` and ``write_decode_bit11`` in
+``capuchin_mmu_eco4.toml`` leave address bit 11 out of the read or the
+write decode, so that the unmapped offsets 0x800 to 0x80C alias the
+registers. The test catches both (run 54). Without it the testbench
+passes both (run 53), since its other unmapped offsets are 0x010 to
+0x02C and eight drawn at random. The RTL and the layouts are unchanged,
+and runs 55 to 57 signed off the three configurations again with
+``--release``: ``SIGNOFF PASS`` with 32, 31 and 31 checks passed, every
+recorded figure equal to those of runs 49 to 51.
+
+The testbench of release 1.0 and the testbench patches of releases 1.1
+and 1.3 are locked, so the benches of releases 1.0 to 1.5 keep only the
+AXI test without the decode test, which run 53 shows passing both
+faults.

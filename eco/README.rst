@@ -96,3 +96,13 @@ DEF and netlist must equal the release's. The three configurations
 ``signoff/capuchin_mmu_eco4.toml``, ``capuchin_mmu_1ghz_eco4.toml`` and
 ``capuchin_mmu_1ghz_lp_eco4.toml`` sign the mended RTL off on those
 databases.
+
+Release 1.6's testbench then takes ``tests/axi_decode.patch``, a test of
+the AXI register decode added after the release, which reads and writes
+every register's offset with one of address bits 11 to 2 inverted.
+``capuchin_mmu_eco4.toml`` plants the two faults of ``tests/faults`` in
+release 1.6's sources, the read and the write decode without address bit
+11, and the bench must fail on each. The testbench of release 1.0 and
+the testbench patches of releases 1.1 and 1.3 are locked files, which the
+sign-off's ``lock`` check holds equal to their locked copies, so the
+benches of releases 1.0 to 1.5 do not take the test.

@@ -69,6 +69,11 @@ last column.
 50  ECO sign-off        2e30d5b      +126.8     0        +6.6       3         0        10,436       ``15-release-1.6.rst``
 51  ECO sign-off        2e30d5b      +102.6     0        +7.4       1         0        10,128       ``15-release-1.6.rst``
 52  release 1.6         30566f9      +109.5¹⁸   0        +7.6¹⁸     0¹⁸       0        10,238¹⁸     ``15-release-1.6.rst``
+53  faults, bench       9cfc653¹⁹    —          —        —          —         —        —            ``16-address-decode.rst``
+54  bench checks        9cfc653      —          —        —          —         —        —            ``16-address-decode.rst``
+55  release 1.6         9cfc653      +109.5     0        +7.6       0         0        10,238       ``16-address-decode.rst``
+56  release 1.6         9cfc653      +126.8     0        +6.6       3         0        10,436       ``16-address-decode.rst``
+57  release 1.6         9cfc653      +102.6     0        +7.4       1         0        10,128       ``16-address-decode.rst``
 ==  ==================  ===========  =========  =======  =========  ========  ======  ===========  ====================================
 
 ¹ Intermediate versions of the flow scripts that the commit holds in their
@@ -92,7 +97,8 @@ measures of the grade's run 38. ¹⁶ The flow's timer on the routed block
 after the threshold recovery. ¹⁷ The revision's figures, equal to run
 45's; those of releases 1.0 to 1.4 equal those of runs 18, 20, 24, 29
 and 38. ¹⁸ Release 1.6 at 900 MHz; the grade's and the revision's equal
-runs 50 and 51.
+runs 50 and 51. ¹⁹ Release 1.6's testbench without the test of the
+address decode (``MEND_BENCH_PATCH`` empty).
 
 Runs 11 and 12 judged the pins, the grid and the clock tree on the way to
 commit b279070, and run 13 is its sign-off in the working folder, which
@@ -136,7 +142,12 @@ Run 48 signed off all six releases from a clean clone of commit
 bfeebeb. Runs 49, 50 and 51 signed off release 1.6 in the working folder
 on the databases of release 1.3, the grade and the revision, whose
 figures they equal. Run 52 repeated the three with ``--release`` on a
-clean clone of commit 30566f9.
+clean clone of commit 30566f9. Runs 53 to 57 added a test of the AXI
+address decode to release 1.6's testbench in the working folder: run 53
+(``--only faults``) showed the two planted decode faults passing the
+testbench without it, run 54 (the checks of continuous integration)
+showed the test catching both, and runs 55, 56 and 57 signed off the
+three configurations of release 1.6 again with ``--release``.
 
 Runs 1 to 9 were made on commits of an earlier history of this
 repository, which was not kept; the commit names in their rows and

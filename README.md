@@ -18,7 +18,9 @@ released layouts of release 1.3 (900 MHz, section 7), of the 1.0 GHz
 grade `capuchin_mmu_1ghz` (release 1.4, section 8) and of its low-power
 revision `capuchin_mmu_1ghz_lp` (release 1.5, section 9), pictured
 above from run 45, each signed off again against the mended RTL in runs
-49 to 51 with the same figures.
+49 to 51 with the same figures. After the release its testbench gained a
+test of the AXI address decode (release note, section 10.5), and runs 55
+to 57 signed the three layouts off again with it.
 
 ## Targets and results
 
@@ -68,7 +70,11 @@ listed misses. Release 1.6's three configurations ended `SIGNOFF PASS` in
 runs 49 to 51 in the working folder, and again with `--release` in run
 52 on a clean clone of commit 30566f9 (32, 31 and 31 checks, figures
 within the record), where its own checks (`make mend-checks`) and the
-digests of releases 1.0 to 1.5 passed. `make signoff` with all nine
+digests of releases 1.0 to 1.5 passed. With the test of the AXI address
+decode in release 1.6's testbench, runs 55 to 57 signed its three
+configurations off again with `--release` in the working folder on
+commit 9cfc653 (`SIGNOFF PASS`, 32, 31 and 31 checks, figures within
+the record), and `make mend-checks` passed. `make signoff` with all nine
 configurations has not been run as a whole. Two
 own checks of the revision and one of the grade miss and stand in
 `signoff/pending`:
@@ -79,6 +85,7 @@ own checks of the revision and one of the grade miss and stand in
 Known weaknesses (the release note, sections 4 to 10, and the design review):
 
 - Release 1.6's sign-off compares each routed netlist with the release's, but not its placement and wires, because the command takes a byte-equal start DEF for the final layout itself and cannot read the router's database; `make mend-same-layout` holds the DEFs equal byte for byte instead. Releases 1.0 to 1.5 keep the old assertion in their RTL.
+- The testbenches of releases 1.0 to 1.5 are locked and test the unmapped offsets 0x010 to 0x02C and eight drawn at random, so a read or write decode without address bit 11 passes them (run 53, on release 1.6's bench without the new test); only release 1.6's bench has the test of every address bit (run 54).
 
 - Thin hold margins (+7.6 ps in release 1.3, +6.6 ps in the grade, +7.4 ps in the revision), and timing and power that rest on typical-only macro views, so they are estimates.
 - M8 and M9 straps over the macros' pin edges, kept in the grade and the revision, and views that no chip top has read.
@@ -96,7 +103,7 @@ is a needed tool, which judges the block and is not in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults, and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 15 steps in 14 minutes 44 seconds on a clean clone of commit 30566f9, beside the start of run 52 |
+| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults (those of its change and the two of the AXI address decode), and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 15 steps in 14 minutes 44 seconds on a clean clone of commit 30566f9, beside the start of run 52 |
 | `make layout`, `make views` | release 1.0 from synthesis to the routed GDS (about 3 minutes on 8 threads), and its hand-off views under `build/views/` |
 | `make eco-layout`, `make eco-views`, `make spare-layout`, `make spare-views`, `make fix-layout`, `make fix-views` | releases 1.1, 1.2 and 1.3, each an ECO stage on the previous release's routed database, with its GDS, and their views under `build/eco1/views/`, `build/eco2/views/` and `build/eco3/views/` (`make fix-synth` synthesizes release 1.3's patched RTL) |
 | `make grade-layout`, `make grade-views` | the 1.0 GHz grade laid out in `build/1ghz` and its views under `build/1ghz/views/` (`grade-synth`, `grade-place`, `grade-cts` and `grade-route` stop earlier) |
@@ -114,6 +121,7 @@ is a needed tool, which judges the block and is not in this repository.
 `build/` holds every result and is rebuilt from the committed files. The
 revision's figures above come from commit bfeebeb (runs 45 and 48), the
 grade's from commit ca70449 and release 1.3's from commit e8b8d79, and
-release 1.6's runs 49 to 51 from commit 2e30d5b and run 52 from commit
-30566f9 gave them again. The commits after 30566f9 change documents and
-run records only.
+release 1.6's runs 49 to 51 from commit 2e30d5b, run 52 from commit
+30566f9 and runs 55 to 57 from commit 9cfc653, whose testbench has the
+test of the AXI address decode, gave them again. The commits after
+9cfc653 change documents and run records only.
