@@ -1142,22 +1142,24 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 # so: $(call ci_passed,NAME)
 ci_passed = echo "$(1)" >> $(CI_PASSED); echo "ci: $(1) passed"
 
-# Four parts run side by side once the patched sources are written: the
-# bench checks of releases 1.0, 1.1 and 1.3 (release 1.2 has 1.1's RTL and
-# testbench) with release 1.3's documents, those of release 1.6 with its
-# planted faults, release 1.0's flow through placement with its checks,
-# and the flow of the grade's low-power revision through placement with
-# its own. The revision's stages up to placement are the grade's, whose
-# own CI steps it takes over. Within a part make stops at the first step
-# that fails, before that step is listed, and make ci fails when a part
-# fails.
-.PHONY: ci ci-benches ci-mend ci-flow ci-grade
+# Five parts run side by side once the patched sources are written: the
+# bench checks of releases 1.0 and 1.1 with release 1.2's configuration
+# (release 1.2 has 1.1's RTL and testbench), those of release 1.3 with
+# its planted faults and documents, those of release 1.6 with its planted
+# faults, release 1.0's flow through placement with its checks, and the
+# flow of the grade's low-power revision through placement with its own.
+# The revision's stages up to placement are the grade's, whose own CI
+# steps it takes over. Release 1.3's checks, whose faults run after its
+# mutants, take the longest, and share their part with nothing else.
+# Within a part make stops at the first step that fails, before that
+# step is listed, and make ci fails when a part fails.
+.PHONY: ci ci-benches ci-fix ci-mend ci-flow ci-grade
 
 ci:
 	@mkdir -p $(dir $(CI_PASSED))
 	@rm -f $(CI_PASSED)
 	$(MAKE) eco-sources fix-sources mend-sources
-	$(MAKE) -j4 --output-sync=line ci-benches ci-mend ci-flow ci-grade
+	$(MAKE) -j5 --output-sync=line ci-fix ci-mend ci-flow ci-grade ci-benches
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed"
 
 ci-benches:
@@ -1167,6 +1169,8 @@ ci-benches:
 	@$(call ci_passed,bench checks of release 1.1)
 	$(SIGNOFF) validate signoff/$(DESIGN)_$(SPARE).toml
 	@$(call ci_passed,configuration of release 1.2)
+
+ci-fix:
 	$(SIGNOFF) run signoff/$(DESIGN)_$(FIX).toml --only $(CI_CHECKS),faults --out $(BUILD)/signoff/ci_$(FIX)
 	@$(call ci_passed,bench checks and planted faults of release 1.3)
 	$(MAKE) fix-rules
