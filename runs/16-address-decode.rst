@@ -107,6 +107,13 @@ of 20 mutants are caught; run 55 caught the five planted faults.
 still stopping the new testbench at the assertion of the one-cycle reset
 case.
 
+Continuous integration with release 1.6's two added faults took 24
+minutes 33 seconds on a clean clone of commit 08d9b04, of which release
+1.3's checks, which shared a part with those of releases 1.0 and 1.1,
+ran alone from minute 14 to the end. With release 1.3's checks in a part
+of their own, it passed its 15 steps in 17 minutes 27 seconds on a clean
+clone of commit 70de27e.
+
 4 Not run
 =========
 

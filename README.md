@@ -103,7 +103,7 @@ is a needed tool, which judges the block and is not in this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test in four parts side by side: bench, coverage and mutants of releases 1.0, 1.1 and 1.3, release 1.2's configuration, release 1.6's with its planted faults (those of its change and the two of the AXI address decode), and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 15 steps in 14 minutes 44 seconds on a clean clone of commit 30566f9, beside the start of run 52 |
+| `make ci` | the CI test in five parts side by side: bench, coverage and mutants of releases 1.0 and 1.1 with release 1.2's configuration, those of release 1.3 with its planted faults, release 1.6's with its planted faults (those of its change and the two of the AXI address decode), and the flow through placement of release 1.0 and of the low-power revision with their checks, defect cases, equivalence and early sign-off; the revision's stages up to placement are the grade's, so its steps stand for the grade's too (`make lp-ci`; `make grade-ci` runs the grade's own), 15 steps in 17 minutes 27 seconds on a clean clone of commit 70de27e, with nothing else running |
 | `make layout`, `make views` | release 1.0 from synthesis to the routed GDS (about 3 minutes on 8 threads), and its hand-off views under `build/views/` |
 | `make eco-layout`, `make eco-views`, `make spare-layout`, `make spare-views`, `make fix-layout`, `make fix-views` | releases 1.1, 1.2 and 1.3, each an ECO stage on the previous release's routed database, with its GDS, and their views under `build/eco1/views/`, `build/eco2/views/` and `build/eco3/views/` (`make fix-synth` synthesizes release 1.3's patched RTL) |
 | `make grade-layout`, `make grade-views` | the 1.0 GHz grade laid out in `build/1ghz` and its views under `build/1ghz/views/` (`grade-synth`, `grade-place`, `grade-cts` and `grade-route` stop earlier) |
@@ -124,4 +124,4 @@ grade's from commit ca70449 and release 1.3's from commit e8b8d79, and
 release 1.6's runs 49 to 51 from commit 2e30d5b, run 52 from commit
 30566f9 and runs 55 to 57 from commit 9cfc653, whose testbench has the
 test of the AXI address decode, gave them again. The commits after
-9cfc653 change documents and run records only.
+9cfc653 change documents, run records and the parts of `make ci` only.
